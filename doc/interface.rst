@@ -261,7 +261,9 @@ register lives in the core domain, so an access takes about eight
      - PHASE_SCALE
      - RW
      - 4
-     - bits 9:0, the phase step per unit of Doppler and transmit slot
+     - bits 9:0, the phase step per unit of Doppler and transmit slot.
+       A new value applies from the first snapshot that starts after
+       the block was next idle, so software changes it with RUN at 0.
    * - 0x010
      - DET_COUNT
      - RO

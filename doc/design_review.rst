@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+hand-off sheet and working concrete cases through it. Each finding below
+was shown with a failing case. The plan was changed as stated, and the last
+column names the test or run that shows the fix holds. Bench runs are
+named by their ``+test=`` plusarg (``tb/vaa_tb.sv``). A second round of
+cases came from a later reading of the plan (S1 to S3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A receiver that raises TREADY only after it sees TVALID. A stall
+       taken from the registered TREADY alone holds the array from reset
+       on, so no beat is ever made and the block deadlocks. Random 50%
+       TREADY halves the throughput.
+     - serious
+     - Port flops capture ``refused = tvalid & !tready`` and
+       ``taken = tvalid & tready``. The stall is the registered refused,
+       and the presented beat is selected by the registered taken.
+     - ``backpressure`` run (TVALID-waiting receiver, random TREADY,
+       bit-exact); output-stage protocol model
+   * - R2
+     - 24 detections a half at L = 2 use 3,072 of each 4,096 cycles, so
+       only about 1,000 held cycles a half can be sustained. A half
+       written in one 1,024-cycle burst leaves time for about 8.
+     - serious
+     - The specification states the sustained budget, that the average
+       rate holds over every half, and the shortest half tolerated.
+     - ``workload`` run, ``FIGURE drained_per_half``
+   * - R3
+     - Choosing L by cell count alone picks L = 1 if L = 2 synthesizes
+       above about 34,500 cells, and L = 1 misses throughput.
+     - serious
+     - ``LANES`` is 2 or 4 only, whichever synthesizes nearer 31,000.
+     - first synthesis count in runs/; ``FIGURE snapshot_interval_cycles``
+   * - R4
+     - Broadcast fan-out, Booth multiplier, complex add and 37-bit
+       accumulate take 8.70 ns with setup and uncertainty, against
+       8.51 ns.
+     - serious
+     - The lane registers its operands and the 33-bit complex product
+       before the accumulator.
+     - placed timing at the slow corner, lane paths in runs/
+   * - R5
+     - ``rst_core_n`` falls 0.5 ns after an edge during a write burst. The
+       address flops clear inside the SRAM's address hold window while
+       the write enable is still high, and a word lands on a wrong row.
+     - serious
+     - The domain is reset through a synchronizer that asserts on clock
+       edges. Only the port handshake flops clear asynchronously.
+     - structural check of the SRAM pins' fan-in; ``core_reset`` run
+   * - R6
+     - The core acknowledges an APB read and then resets, clearing the
+       held data, so APB completes with a reset value. Or ``presetn``
+       falls while a write request is in the core's synchronizer and the
+       core writes cleared fields.
+     - serious
+     - A reset clears only request and acknowledge levels, never the
+       guarded fields, and a raised request may finish.
+     - ``core_reset`` and ``apb_reset`` runs (reset in mid read and mid
+       write)
+   * - R7
+     - Words and APB setup phases in the first cycles after a reset are
+       lost, and a slave that starts only on a setup phase never answers.
+       A combinational APB response has no time in 20 ns.
+     - serious
+     - The end of reset is edge 3. The slave answers from flops and also
+       starts on ``psel & penable`` with no response pending.
+     - ``core_reset`` and ``apb_reset`` runs (access in the first cycle)
+   * - R8
+     - Software clears RUN after beat 3 and writes a coefficient, so the
+       rest of the snapshot uses a mixed matrix.
+     - serious
+     - Coefficient access needs RUN = 0 and IDLE = 1 (see S2).
+     - ``coef`` run
+   * - R9
+     - A detection read in a half's idle gap is flagged although its data
+       is good, and one held past a full rewrite goes out unflagged.
+     - minor
+     - Completion by word count and a generation stamp per detection.
+     - ``overrun`` run
+   * - R10
+     - A core reset after beat 3 leaves the receiver with a packet
+       without TLAST.
+     - minor
+     - The receiver is reset with ``rst_core_n`` (integration notes).
+     - ``core_reset`` run
+   * - R11
+     - A gather write fixed two cycles ahead meets a pipeline read moved
+       by a stall.
+     - minor
+     - Gather writes win the staging port. Pipeline reads follow valid
+       flags.
+     - ``backpressure`` run; gather protocol model
+   * - R12
+     - Phase 0 needs cos = 1.0, which a Q1.15 table cannot give.
+     - minor
+     - Quarter-turn phases bypass the multiplier as exact rotations.
+     - ``phases`` run; model self-test
+   * - R13
+     - A nine-bit TUSER shifts every later pin against the receiver's
+       placed pins.
+     - minor
+     - TUSER is the 8-bit tag. Overrun is reported over APB.
+     - pin-order check of the floorplan
+   * - R14
+     - The 64x64 macro's ``VDDARRAY!`` pins span only its top 19 um, so
+       a coarse Metal5 pitch misses them, and ``^VDD$`` matches neither
+       ``VDD!`` nor ``VDDARRAY!``.
+     - minor
+     - A macro grid per macro type and orientation, connect rules for the
+       ``!`` names.
+     - grid check on the placed database; sign-off grid and LVS
+   * - R15
+     - Scan ports in ``shift`` and reset ports in every mode have no
+       delays, so endpoints are unconstrained.
+     - minor
+     - 10 ns scan port delays in ``shift``; resets bounded by
+       ``set_max_delay``.
+     - early sign-off in both modes in CI
+   * - R16
+     - The bank read leaves 1.17 ns, and an address flop beside its SRAM
+       misses the slow-corner hold by about 0.6 ns.
+     - minor
+     - Figures corrected, two delay cells budgeted per locally driven SRAM
+       input.
+     - routed hold at both corners
+   * - R17
+     - Matrix SRAM 1 on the south edge covers the pin band east of
+       x = 1,385 um.
+     - minor
+     - It sits about 120 um above the edge with the output stage below.
+     - floorplan check of pin sides and keep-outs
+   * - R18
+     - About 1,300 tied SRAM pins, hold cells and lane registers were not
+       counted.
+     - minor
+     - Added to the estimate.
+     - first synthesis count by unit in runs/
+   * - S1
+     - A core reset ends after word 500 of a half. A count that only
+       restarts at a complete half stays misaligned on every later pass,
+       so every detection of that half is flagged.
+     - serious
+     - A new pass starts whenever the writer enters a half from the other
+       one, so the count recovers at the next entry.
+     - ``overrun`` run (reset in mid-half, then full passes)
+   * - S2
+     - With RUN = 1 and nothing pending, IDLE is 1 and coefficient writes
+       are accepted. A detection then arrives and its snapshot uses a mix
+       of old and new coefficients.
+     - serious
+     - Coefficient access needs RUN = 0 and IDLE = 1. IDLE is low from a
+       snapshot's first staging read until its last beat is taken.
+     - ``coef`` run (RUN = 1 with IDLE = 1 is refused)
+   * - S3
+     - A detection waits at the port while its half is rewritten. Stamped
+       on acceptance, it carries the new generation and is read while the
+       half is complete, so the stale snapshot goes out unflagged.
+     - serious
+     - The stamp is taken in the first cycle the detection is offered.
+     - ``overrun`` run (detection held at the port through a rewrite)
