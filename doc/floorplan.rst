@@ -1,0 +1,233 @@
+Floorplan and power plan
+========================
+
+The block is one flat hard macro of 2,133 x 1,070 um with seven SRAMs. The SRAMs hang
+from the north edge in two columns, and the logic fills the spine between the columns
+and the open south half, where the pins are. This document derives the outline, the
+macro and pin positions and the power grid that ``flow/floorplan.tcl`` and
+``flow/pdn.tcl`` build.
+
+Outline
+-------
+
+The outline comes from the first synthesis of the complete RTL and is then fixed: it
+never grows, and later growth of the logic raises the utilization instead. We count
+utilization as standard-cell area plus macro area over the core, and aim at 54% with a
+core twice as wide as it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - cells at synthesis (24,420 cells, 3,809 registers)
+     - 383,500
+   * - scan twins of the 3,809 flops (14.5 um2 each)
+     - 55,300
+   * - tie cells and port buffers
+     - 27,000
+   * - standard cells entering placement
+     - 466,000
+   * - four 512x64 and three 64x64 SRAMs
+     - 751,877
+   * - core at 54%
+     - 2,255,300
+
+A 2:1 core of that area is 2,124 x 1,062 um. On the site grid (0.48 um) and the row
+height (3.78 um) that is 4,424 sites by 281 rows, 2,123.52 x 1,062.18 um. The die adds one
+row at the bottom and top and ten sites at each side, so the core starts at (4.80, 3.78)
+and the die is 2,133.12 x 1,069.74 um. The first placement of that netlist came to 54%,
+with the repair buffers included.
+
+Macros
+------
+
+The signal pins of these SRAMs all lie on one long edge, and the macros block Metal1 to
+Metal4. A signal can cross a macro only from east to west on Metal5, so seen from north
+to south every macro is a wall. Each macro is therefore turned so that its pin edge
+faces open logic, and the gaps that lead north stay open.
+
+The four banks sit in pairs, one pair in each column, facing each other across an 80 um
+channel (bank0 and bank2 as drawn, with pins south; bank1 and bank3 mirrored, with pins
+north). The read registers, the address and write-data drivers and the tie cells of both
+banks of a pair sit in that channel, and its open end leads into the spine, where the
+gather and the bank arbitration are. Under each pair a 64x64 macro lies back to back
+with the lower bank and faces south: the staging SRAM in the west column, next to the
+gather's write port and the rotator, and the first matrix SRAM in the east column, above
+the lanes. The second matrix SRAM faces north towards the lanes. It is lifted 121 um off
+the south edge, so that the output stage and the snapshot pins keep a band below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - lower left (um)
+     - orientation
+     - pins face
+   * - bank 0
+     - ``g_bank[0].u_bank``
+     - 4.80, 874.62
+     - R0
+     - south, into the west channel
+   * - bank 1
+     - ``g_bank[1].u_bank``
+     - 4.80, 603.28
+     - MX
+     - north, into the west channel
+   * - staging
+     - ``u_staging``
+     - 4.80, 538.92
+     - R0
+     - south
+   * - bank 2
+     - ``g_bank[2].u_bank``
+     - 1,343.84, 874.62
+     - R0
+     - south, into the east channel
+   * - bank 3
+     - ``g_bank[3].u_bank``
+     - 1,343.84, 603.28
+     - MX
+     - north, into the east channel
+   * - matrix 0
+     - ``u_pipe.u_coef_store.g_sram[0]``
+     - 1,343.84, 538.92
+     - R0
+     - south, towards the lanes
+   * - matrix 1
+     - ``u_pipe.u_coef_store.g_sram[1]``
+     - 1,343.84, 124.74
+     - MX
+     - north, towards the lanes
+
+The script finds each macro by its cell and by the unit that holds it, and refuses a
+design with any other count. That leaves these regions for the logic:
+
+* the spine between the columns, 554.6 um wide and the full core height, for the gather,
+  the bank arbitration, the read multiplexer and the staging write port;
+* the south-west, 535 um high under the west column, for the writer next to the
+  ``cw_*`` pins and for the APB slave and the synchronizers next to the west pins;
+* the south centre, for the staging read port, the rotator and the sample buffer;
+* the lane band, 350 um high between the two matrix SRAMs;
+* the output band, 121 um high under the second matrix SRAM.
+
+Keep-outs are 3.78 um (one row) on the pin side of each macro, enough for the router to
+reach the pins while the read registers stay right behind them, and 1.92 um on the side
+that faces the spine. The other sides abut the core edge or the next macro, and the
+rows under the macros are cut so that no rail runs over them.
+
+Pins
+----
+
+``flow/vaa.pins`` is the pin file that goes to the top level. Each line places a run of
+pins at one pitch, in the order written, and the floorplan stops if a port is missing
+from it or named twice. The south edge carries the three streams on Metal2 in the
+neighbours' port-list order, each bus with bit 0 at the west end. The west edge carries
+scan, clocks, resets and APB on Metal3 below the west column, since the column itself
+offers no logic to connect to. The north and east edges have no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - from (um)
+     - pitch (um)
+     - ports
+   * - south
+     - Metal2
+     - 300.00
+     - 4.80
+     - ``cw_valid``, ``cw_addr[10:0]``, ``cw_data[63:0]`` (under the writer)
+   * - south
+     - Metal2
+     - 1,000.32
+     - 4.80
+     - ``det_valid``, ``det_ready``, ``det_data[15:0]`` (under the spine)
+   * - south
+     - Metal2
+     - 1,600.32
+     - 4.80
+     - ``snap_tvalid``, ``snap_tready``, ``snap_tdata[63:0]``, ``snap_tlast``,
+       ``snap_tuser[7:0]`` (under the output band)
+   * - west
+     - Metal3
+     - 40.32
+     - 4.62
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - west
+     - Metal3
+     - 128.10
+     - 4.62
+     - ``rst_core_n``, ``clk_core``, ``pclk``, ``presetn``
+   * - west
+     - Metal3
+     - 151.20
+     - 4.62
+     - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``
+
+The pitches are whole numbers of tracks (ten on Metal2, eleven on Metal3), so every pin
+lands on a track. The highest west pin is at 520.8 um, below the staging SRAM at
+538.9 um.
+
+Scan chains
+-----------
+
+Synthesis maps every flop to a reset flop with a scan twin, and the floorplan stage
+swaps in the twins before the grid is built. After a first global placement the flops
+are stitched into eight chains by location: chain 0 holds the 84 flops of the ``pclk``
+domain, and the ``clk_core`` flops are cut by x into seven strips of equal count
+(533 flops each), each walked in bands 40 um high. No chain ends on the first stage of
+a synchronizer. The chains then get their port buffers, and the timing-driven placement
+follows.
+
+Power grid
+----------
+
+The standard cells draw from Metal1 rails along the rows, 0.44 um wide, which join
+TopMetal1 straps through via stacks wherever they cross. The TopMetal1 straps run north
+to south, 2.2 um wide, one VDD and one VSS strap every 75.6 um (28 pairs), and they are
+the block's supply pins. TopMetal2 is left to the top level. Metal5 carries no strap over
+the standard cells, because it is the only layer that signals can use across a macro.
+
+The SRAMs' supply pins run north to south on Metal4 and are named ``VDD!``,
+``VDDARRAY!`` and ``VSS!``, so each needs a connection rule of its own. ``VDD!`` covers
+only the 38.8 um next to the signal pins and ``VDDARRAY!`` only the array side from
+45.5 um on, which in the 64x64 macro is just its top 19 um. A coarse Metal5 mesh would
+miss those bands, so every macro type and orientation gets its own grid of 4 um Metal5
+straps placed inside the bands. Each strap joins the Metal4 pins below it and the
+TopMetal1 straps above it. The table gives the strap centres from the pin edge; for a
+mirrored macro they are measured from the same edge, which then lies to the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - VDD, periphery (um)
+     - VDD, array (um)
+     - VSS (um)
+   * - 512x64 (191.34 um high)
+     - 10, 32
+     - 65, 125, 183
+     - 21, 95, 155
+   * - 64x64 (64.36 um high)
+     - 10, 32
+     - 55
+     - 21, 42
+
+IR drop and current
+-------------------
+
+The specification allows a static drop of 3% per rail, 36 mV at the typical 1.2 V, and
+the top level's grid takes its share of that before our TopMetal1 pins. A vectorless
+estimate of the placed block at the slow corner gives 76 mW before the clock tree (10 mW
+of it in the SRAMs), so we plan for about 100 mW, or 85 mA. Since the TopMetal1 straps
+are the pins, our own drop lies in the rails and via stacks. A rail carries at most about
+0.3 uA per um and has 0.31 ohm per um, so over the 75.6 um between two straps of its net
+it drops less than 0.1 mV, and the via stack that feeds it about 0.2 mV. The block's own
+drop is therefore well under 1 mV, about 0.1%, which leaves nearly all of the budget to the
+top level. The same figures keep every segment far below the LEF's DC current limits
+(1 mA per um on Metal1, 2 on Metal5, 15 on TopMetal1). Sign-off measures the drop on
+the routed layout with the workload's activity, and these estimates do not replace it.
