@@ -80,7 +80,8 @@ The half of a word is ``range[1]``. The writer tracks each half:
 
 So the count recovers at the next entry into a half, whatever went
 before. Words written twice in one pass still count twice. After a core
-reset both halves are incomplete.
+reset both halves are incomplete. A word changes its half's count, flag
+and generation within four cycles of being sampled.
 
 Detection port
 --------------
@@ -106,6 +107,8 @@ both high (AXI-style valid and ready: once raised, ``det_valid`` and
 ``det_data`` hold until the transfer). ``det_ready`` comes from a flop and
 may be low for any length of time. Doppler ``d`` is two's complement, -32
 to 31. Detections are sent on the snapshot stream in the order accepted.
+The block holds at most 16 accepted detections whose last beat has not
+been taken, so ``det_ready`` stays low once that many are inside.
 
 Stale data (overrun). A detection is stamped with its half's generation
 and complete flag in the first cycle that it is offered (the cycle where
@@ -295,8 +298,10 @@ register lives in the core domain, so an access takes about eight
      - none
      - ``C[i][j]`` at ``0x400 + 4 * (16*i + j)``
 
-A write to a read-only register and an access to any other address end
-with PSLVERR and change nothing. Register values are kept through an APB
+Bits that no field names read as 0 and ignore writes. A snapshot uses the
+matrix and ``PHASE_SCALE`` in force at its first staging read. A write to
+a read-only register and an access to any other address end with PSLVERR
+and change nothing. Register values are kept through an APB
 reset. A core reset returns every register above to its reset value.
 
 Resets

@@ -262,6 +262,11 @@ The Python model is bit-exact for the writer, gather order, rotator, array,
 rounding and output beats. The self-checking testbench is written from this
 specification and :doc:`interface` by an engineer who did not write the
 RTL. Its runs are listed in :doc:`design_review` against the faults they
-cover. Two small Murphi models cover the gather's ordering with its slots
+cover. The workload run prints two figures that the sign-off goals bound.
+``snapshot_interval_cycles`` is the largest gap between the first beats of
+consecutive snapshots in a batch of detections, leaving out each batch's
+first gap, with ``snap_tready`` high (at most 128). ``drained_per_half`` is
+the lowest count, over the halves, of detections of a half whose last beat
+left before the writer's first word back in that half (at least 24). Two small Murphi models cover the gather's ordering with its slots
 and the bank arbitration, and the output stage cycle by cycle
 (:doc:`protocol_models`).
