@@ -1,7 +1,7 @@
 Floorplan and power plan
 ========================
 
-The block is one flat hard macro of 2,133 x 1,070 um with seven SRAMs. The SRAMs hang
+The block is one flat hard macro of 2,230 x 1,119 um with seven SRAMs. The SRAMs hang
 from the north edge in two columns, and the logic fills the spine between the columns
 and the open south half, where the pins are. This document derives the outline, the
 macro and pin positions and the power grid that ``flow/floorplan.tcl`` and
@@ -10,34 +10,38 @@ macro and pin positions and the power grid that ``flow/floorplan.tcl`` and
 Outline
 -------
 
-The outline comes from the first synthesis of the complete RTL and is then fixed: it
-never grows, and later growth of the logic raises the utilization instead. We count
-utilization as standard-cell area plus macro area over the core, and aim at 54% with a
-core twice as wide as it is high.
+The outline comes from the synthesized netlist of the complete RTL, now with four
+calibration lanes, and is then fixed: it never grows, and later growth of the logic
+raises the utilization instead. We count utilization as standard-cell area plus macro
+area over the core, with every flop already counted as its scan twin, and aim at 54%
+with a core twice as wide as it is high.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - cells at synthesis (24,420 cells, 3,809 registers)
-     - 383,500
-   * - scan twins of the 3,809 flops (14.5 um2 each)
-     - 55,300
-   * - tie cells and port buffers
-     - 27,000
-   * - standard cells entering placement
-     - 466,000
+   * - standard cells at synthesis (35,453 cells, 4,422 flops)
+     - 515,161
+   * - scan twins of the 4,422 flops (14.52 um2 each)
+     - 64,186
+   * - standard cells with scan
+     - 579,347
    * - four 512x64 and three 64x64 SRAMs
      - 751,877
+   * - cells and SRAMs
+     - 1,331,224
    * - core at 54%
-     - 2,255,300
+     - 2,465,230
 
-A 2:1 core of that area is 2,124 x 1,062 um. On the site grid (0.48 um) and the row
-height (3.78 um) that is 4,424 sites by 281 rows, 2,123.52 x 1,062.18 um. The die adds one
-row at the bottom and top and ten sites at each side, so the core starts at (4.80, 3.78)
-and the die is 2,133.12 x 1,069.74 um. The first placement of that netlist came to 54%,
-with the repair buffers included.
+A 2:1 core of that area is 2,220.5 x 1,110.2 um. On the site grid (0.48 um) and the row
+height (3.78 um) that is 4,626 sites by 294 rows, 2,220.48 x 1,111.32 um, which puts the
+utilization at 53.9%. The die adds one row at the bottom and top and ten sites at each
+side, so the core starts at (4.80, 3.78) and the die is 2,230.08 x 1,118.88 um.
+
+Synthesis buffers are removed at the floorplan (2,190 of them, 19,100 um2) and tie
+cells are added next to the tied SRAM pins, so 598,800 um2 of cells enter the first
+placement. After port buffers and repair the placed block stands at 56%.
 
 Macros
 ------
@@ -47,7 +51,7 @@ Metal4. A signal can cross a macro only from east to west on Metal5, so seen fro
 to south every macro is a wall. Each macro is therefore turned so that its pin edge
 faces open logic, and the gaps that lead north stay open.
 
-The four banks sit in pairs, one pair in each column, facing each other across an 80 um
+The four banks sit in pairs, one pair in each column, facing each other across a 100 um
 channel (bank0 and bank2 as drawn, with pins south; bank1 and bank3 mirrored, with pins
 north). The read registers, the address and write-data drivers and the tie cells of both
 banks of a pair sit in that channel, and its open end leads into the spine, where the
@@ -56,6 +60,12 @@ with the lower bank and faces south: the staging SRAM in the west column, next t
 gather's write port and the rotator, and the first matrix SRAM in the east column, above
 the lanes. The second matrix SRAM faces north towards the lanes. It is lifted 121 um off
 the south edge, so that the output stage and the snapshot pins keep a band below it.
+
+The channel width follows from the traffic out of it. Each bank has about 140 signal
+pins in use (64 data in, 64 data out, address and controls), so close to 300 nets leave
+a channel at its east end, on Metal3 and Metal5. At 80 um the mouth of the west channel
+overflowed in global routing by about 300 tracks, and at 100 um it has room, with about
+a quarter more horizontal tracks.
 
 .. list-table::
    :header-rows: 1
@@ -67,55 +77,62 @@ the south edge, so that the output stage and the snapshot pins keep a band below
      - pins face
    * - bank 0
      - ``g_bank[0].u_bank``
-     - 4.80, 874.62
+     - 4.80, 923.76
      - R0
      - south, into the west channel
    * - bank 1
      - ``g_bank[1].u_bank``
-     - 4.80, 603.28
+     - 4.80, 632.42
      - MX
      - north, into the west channel
    * - staging
      - ``u_staging``
-     - 4.80, 538.92
+     - 4.80, 568.06
      - R0
      - south
    * - bank 2
      - ``g_bank[2].u_bank``
-     - 1,343.84, 874.62
+     - 1,440.80, 923.76
      - R0
      - south, into the east channel
    * - bank 3
      - ``g_bank[3].u_bank``
-     - 1,343.84, 603.28
+     - 1,440.80, 632.42
      - MX
      - north, into the east channel
    * - matrix 0
      - ``u_pipe.u_coef_store.g_sram[0]``
-     - 1,343.84, 538.92
+     - 1,440.80, 568.06
      - R0
      - south, towards the lanes
    * - matrix 1
      - ``u_pipe.u_coef_store.g_sram[1]``
-     - 1,343.84, 124.74
+     - 1,440.80, 124.74
      - MX
      - north, towards the lanes
 
 The script finds each macro by its cell and by the unit that holds it, and refuses a
 design with any other count. That leaves these regions for the logic:
 
-* the spine between the columns, 554.6 um wide and the full core height, for the gather,
+* the spine between the columns, 651.5 um wide and the full core height, for the gather,
   the bank arbitration, the read multiplexer and the staging write port;
-* the south-west, 535 um high under the west column, for the writer next to the
+* the south-west, 564 um high under the west column, for the writer next to the
   ``cw_*`` pins and for the APB slave and the synchronizers next to the west pins;
 * the south centre, for the staging read port, the rotator and the sample buffer;
-* the lane band, 350 um high between the two matrix SRAMs;
+* the lane band, 379 um high between the two matrix SRAMs, for the four lanes;
 * the output band, 121 um high under the second matrix SRAM.
 
 Keep-outs are 3.78 um (one row) on the pin side of each macro, enough for the router to
 reach the pins while the read registers stay right behind them, and 1.92 um on the side
 that faces the spine. The other sides abut the core edge or the next macro, and the
 rows under the macros are cut so that no rail runs over them.
+
+Between each column and the die edge lies a margin of 4.8 um. Global routing took it for
+a narrow channel past the macros, from the bank channels down to the staging pins and
+from the lane band down to the output band, and overflowed there. The margin beside the
+columns (from the staging SRAM up on the west side, from the second matrix SRAM up on
+the east side) is therefore closed to Metal2 to Metal5 by routing obstructions, which
+also keeps signal wires off the block's edge next to the macros.
 
 Pins
 ----
@@ -170,7 +187,7 @@ offers no logic to connect to. The north and east edges have no pins.
 
 The pitches are whole numbers of tracks (ten on Metal2, eleven on Metal3), so every pin
 lands on a track. The highest west pin is at 520.8 um, below the staging SRAM at
-538.9 um.
+568.1 um.
 
 Scan chains
 -----------
@@ -179,16 +196,44 @@ Synthesis maps every flop to a reset flop with a scan twin, and the floorplan st
 swaps in the twins before the grid is built. After a first global placement the flops
 are stitched into eight chains by location: chain 0 holds the 84 flops of the ``pclk``
 domain, and the ``clk_core`` flops are cut by x into seven strips of equal count
-(533 flops each), each walked in bands 40 um high. No chain ends on the first stage of
+(619 or 620 flops each), each walked in bands 40 um high. No chain ends on the first stage of
 a synchronizer. The chains then get their port buffers, and the timing-driven placement
 follows.
+
+Clock trees
+-----------
+
+Both clocks get their trees after placement. The cells' fanout limit of 8 holds on
+clock nets too, so a leaf buffer drives eight sinks at most, and the skew bound of
+150 ps keeps the port registers close to the mean arrival from which the port budgets
+count. The SRAM clock pins and the clock gates are sinks of the same tree, so the
+bank read registers are clocked with their macro. As built, the ``clk_core`` tree has
+927 buffers over 4,345 sinks, with a latency of 1.75 to 1.90 ns, and the ``pclk`` tree
+has 16 buffers over 84 sinks.
+
+Once the trees stand, the constraints are read again so that the port budgets take
+the tree's mean arrival, and timing is repaired at the slow and the fast corner
+together. Hold is repaired with a margin of 0.1 ns, because the SRAMs' hold on address
+and data is larger at the slow corner (up to 1.05 ns) than at the fast one, and a flop
+next to its macro needs about two delay cells in front of each such pin. ``scan_en`` is
+left free during these repairs, so the shift paths between neighbouring flops of a
+chain get their hold repair too.
+
+Routing
+-------
+
+Signals use Metal2 to Metal5. Global routing keeps 40% of Metal2 and 30% of Metal3 for
+the cells' pin access and 15% of Metal4 and Metal5. Repair then runs once more on the
+global routes at both corners, antenna diodes go in with a 30% margin on the ratios,
+and the rows are filled with plain fill cells before detailed routing. Decap cells are
+left out, because next to some cells they break the Metal1 rule M1.b.
 
 Power grid
 ----------
 
 The standard cells draw from Metal1 rails along the rows, 0.44 um wide, which join
 TopMetal1 straps through via stacks wherever they cross. The TopMetal1 straps run north
-to south, 2.2 um wide, one VDD and one VSS strap every 75.6 um (28 pairs), and they are
+to south, 2.2 um wide, one VDD and one VSS strap every 75.6 um (59 straps), and they are
 the block's supply pins. TopMetal2 is left to the top level. Metal5 carries no strap over
 the standard cells, because it is the only layer that signals can use across a macro.
 

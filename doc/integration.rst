@@ -23,7 +23,7 @@ Traffic
 -------
 
 * The write stream is never backpressured. Its average rate must hold over
-  every half: a half with 24 detections must last at least about 3,200
+  every half: a half with 24 detections must last at least about 1,600
   cycles plus one cycle for each beat that the DSP refuses. Detections of a
   half that is rewritten before they are drained are sent and flagged as
   overrun (``OVERRUN_COUNT``, ``OVERRUN_TAG``).

@@ -156,15 +156,15 @@ time and may wait for ``snap_tvalid`` before raising it. Each snapshot is
 exactly eight beats, ``b`` = 0 to 7.
 
 Throughput. With ``snap_tready`` high and detections waiting, one snapshot
-leaves every 128 cycles at ``LANES`` = 2 (``16 * 16 / LANES``). Each
+leaves every ``16 * 16 / LANES`` cycles, 64 at the block's ``LANES`` of 4. Each
 refused beat (``snap_tvalid`` high, ``snap_tready`` low) holds the pipeline
 for one cycle, one cycle later, so backpressure costs about one cycle per
 refused beat. A low ``snap_tready`` with no beat presented costs nothing.
 
 Capacity. Up to 24 detections of one half are drained while the writer
 fills the other half at the average rate (1,024 words in 4,096 cycles).
-Draining 24 snapshots takes about 3,150 cycles with ``snap_tready`` high,
-so the shortest half that the block tolerates with 24 detections is 3,200
+Draining 24 snapshots takes about 1,600 cycles with ``snap_tready`` high,
+so the shortest half that the block tolerates with 24 detections is 1,600
 cycles plus one cycle per refused beat. A stream that returns to a half
 sooner can overrun detections of that half, which are then flagged.
 
@@ -367,7 +367,9 @@ Where requests meet
    * - requests
      - outcome
    * - stream write and gather read on one bank
-     - the write always wins; the gather reads another bank in that cycle
+     - the write always wins; the gather reads another bank in that cycle,
+       and waits for as long as the stream writes the only bank that it
+       still needs (a stream in address order changes bank every word)
    * - gather write and pipeline read on the staging SRAM
      - the gather write wins; the pipeline read takes the next free cycle
    * - APB coefficient access and a lane read

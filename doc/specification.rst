@@ -62,9 +62,10 @@ Throughput
 A snapshot is ``y[i] = sum over j of C[i][j] * x[j]``, 256 complex
 products. Lane ``l`` computes rows ``l``, ``l + L``, ... one row in 16
 cycles while the sample buffer broadcasts ``x[0]`` to ``x[15]``. A
-snapshot therefore takes ``16 * 16 / L`` cycles, 128 at ``LANES`` = 2. At
-L = 2 the two lanes finish rows ``2k`` and ``2k + 1`` together, which is
-beat ``k``.
+snapshot therefore takes ``16 * 16 / L`` cycles, 128 at ``LANES`` = 2 and
+64 at ``LANES`` = 4. At L = 2 the two lanes finish rows ``2k`` and
+``2k + 1`` together, which is beat ``k``. At L = 4 the lanes finish rows
+``4m`` to ``4m + 3`` together, which are beats ``2m`` and ``2m + 1``.
 
 The coefficient SRAM ``s`` holds the rows with ``i mod 2 = s``, two
 coefficients a word, rows ``4m + s`` and ``4m + 2 + s`` of column ``j`` at
@@ -74,8 +75,11 @@ cycle, and L = 4 is the limit of the two SRAMs. L = 3 does not divide the
 
 The gather needs eight bank reads a detection, one a cycle at most because
 the staging SRAM takes one write a cycle, so about 8 to 16 cycles. That is
-far below the 128-cycle snapshot time, and the gather never limits the
-rate.
+far below the 64-cycle snapshot time at L = 4, and the gather never limits
+the rate. The staging slots form a ring in acceptance order and are
+released to the pipeline in that order. Of the detections in flight, the
+oldest gets the read in every cycle, outside the writer's bank, so gathers
+also finish in acceptance order.
 
 Capacity
 --------
@@ -83,12 +87,12 @@ Capacity
 The writer averages one word in four cycles, so a half of 1,024 words takes
 4,096 cycles. Detections of a half arrive once it is complete and must be
 drained while the writer fills the other half. With 24 detections the array
-is busy 24 x 128 = 3,072 cycles, which leaves about 1,000 cycles a half for
-pipeline latency and for cycles held by the stall (about 40 a snapshot).
-The shortest half that the block tolerates with 24 detections is therefore
-about 3,200 cycles, plus one cycle for every refused beat. A stream that
-writes a half in one 1,024-cycle burst and returns at once leaves time for
-about eight snapshots, and the rest are flagged as overrun.
+is busy 24 x 64 = 1,536 cycles at L = 4 (3,072 at L = 2), which leaves
+about 2,500 cycles a half for pipeline latency and for cycles held by the
+stall. The shortest half that the block tolerates with 24 detections is
+therefore about 1,600 cycles, plus one cycle for every refused beat. A
+stream that writes a half in one 1,024-cycle burst and returns at once
+leaves time for about 15 snapshots, and the rest are flagged as overrun.
 
 Arithmetic
 ----------
@@ -252,8 +256,14 @@ Size
 ----
 
 The plan counted about 29,500 to 31,000 cells at L = 2 before repair
-buffers. The count at the first synthesis and the chosen ``LANES`` are
-recorded in ``runs/``.
+buffers and took ``LANES`` as 2 or 4, whichever synthesizes nearer 31,000.
+The first synthesis gave 24,427 cells at L = 2 and 35,460 at L = 4, so
+``LANES`` is 4 and the planned size is corrected to about 35,500 cells
+before scan and repair. The lanes came out smaller than planned (about
+5,240 cells each against 7,200) and the rotator larger (about 6,800 against
+5,000). The counts by unit are in ``runs/001-place-four-lanes.rst``. With
+four lanes a snapshot takes 64 cycles, so the capacity figures below hold
+with a wide margin.
 
 Verification
 ------------
