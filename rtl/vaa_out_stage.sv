@@ -148,9 +148,17 @@ module vaa_out_stage #(
 
     always_ff @(posedge slot_clk) begin
       data <= beat_data;
-      last <= beat_last;
       slot_user <= tag;
       flag <= overrun;
+    end
+
+    // snap_tlast is a control output, so it is known from reset on
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last <= 1'b0;
+      end else begin
+        last <= beat_last;
+      end
     end
 
     assign slot_data[s] = data;
