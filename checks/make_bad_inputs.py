@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# Copies of a netlist or of the RTL with one planted fault, for the checks' self-test
+
+import re
+import shutil
+import sys
+from pathlib import Path
+
+import design
+
+
+def swap_scan_inputs(netlist, output):
+    """Two flops' scan inputs swapped"""
+    text = design.read_text(netlist)
+    found = [match for match in re.finditer(r"\.SCD\(([^()]*)\)", text)]
+    first = found[0] if found else None
+    second = next((match for match in found[1:] if match.group(1) != first.group(1)), None)
+    if second is None:
+        raise design.CheckError(f"{netlist} has no two scan inputs on different nets")
+    text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)]
+            + first.group(1) + text[second.end(1):])
+    Path(output).write_text(text)
+    print(f"swapped the scan inputs {first.group(1).strip()} and {second.group(1).strip()}")
+
+
+def reset_from_port(netlist, output, liberty, lefs):
+    """The flop on an SRAM's first address pin cleared straight from rst_core_n"""
+    cells = design.read_liberty([liberty])
+    cells.update(design.macro_cells(design.read_lef(lefs)[1]))
+    gates = design.read_verilog(netlist, cells)
+    macro = next(instance for instance in sorted(gates.masters) if gates.cell(instance).memory)
+    driver, _ = gates.source(gates.pins[macro]["A_ADDR"][0])
+    if driver is None or driver[0] in ("port", "const") or not gates.cell(driver[0]).sequential:
+        raise design.CheckError(f"the first address pin of {macro} is not driven by a flop")
+    flop = driver[0]
+    text = design.read_text(netlist)
+    statement = re.search(r"(?:\\" + re.escape(flop) + r"\s|\b" + re.escape(flop) + r"\b)\s*\([^;]*;", text)
+    reset = re.search(r"\.RESET_B\(([^()]*)\)", statement.group(0)) if statement else None
+    if reset is None:
+        raise design.CheckError(f"cannot find the reset pin of {flop}")
+    start = statement.start() + reset.start(1)
+    Path(output).write_text(text[:start] + "rst_core_n" + text[start + len(reset.group(1)):])
+    print(f"{flop}, which drives {macro}/A_ADDR, is now reset from rst_core_n")
+
+
+def count_without_reset(rtl, output):
+    """The output stage's beat count left without its reset"""
+    shutil.rmtree(output, ignore_errors=True)
+    shutil.copytree(rtl, output)
+    stage = Path(output) / "vaa_out_stage.sv"
+    text = design.read_text(stage)
+    if text.count("count_lag <= '0;") != 1:
+        raise design.CheckError(f"{stage} no longer resets count_lag in one place")
+    stage.write_text(text.replace("count_lag <= '0;", "count_lag <= count_lag;"))
+    print(f"{stage}: count_lag keeps its value through reset")
+
+
+if __name__ == "__main__":
+    try:
+        if sys.argv[1] == "scan":
+            swap_scan_inputs(*sys.argv[2:4])
+        elif sys.argv[1] == "reset":
+            reset_from_port(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+        elif sys.argv[1] == "rtl":
+            count_without_reset(*sys.argv[2:4])
+        else:
+            raise design.CheckError(f"no fault named {sys.argv[1]}")
+    except (design.CheckError, IndexError, TypeError, StopIteration) as error:
+        print(f"bad inputs: {error}")
+        print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | rtl RTL_DIR OUT_DIR")
+        sys.exit(1)
