@@ -1,0 +1,90 @@
+# Sign-off configuration of the vaa block
+include = "signoff/vaa.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/vaa_top.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vaa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vaa_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# Scan ports in functional mode, and every port in shift, a quarter period from the clock edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.13]
+output_ns = [0.0, 2.13]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Driver and load at every port, as the constraints set them
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_gather.det_ready", "u_pipe.u_out_stage.snap_tvalid"]
+modes = ["func"]
+reason = "the port reset clears the stream handshake flops at once so that no transfer is accepted in reset; they leave reset only through the synchronized core reset, which holds their inputs low"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb.prdata", "u_apb.pready", "u_apb.pslverr"]
+modes = ["func"]
+reason = "the port reset clears the APB response flops at once; they leave reset only through the synchronized APB reset, which holds their inputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, each sampled by its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "four-phase handshake levels between pclk and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+to = ["u_core_ready_sync.stage1"]
+reason = "the core's reset state, sampled in pclk so that APB answers an access in core reset with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.access_addr", "u_cdc.access_write", "u_cdc.access_wdata"]
+reason = "APB address, direction and data, held while the request is up and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.done_rdata", "u_cdc.done_error"]
+reason = "read data and error held by the core while the acknowledge is up and taken by APB only after the synchronized acknowledge"
