@@ -88,3 +88,8 @@ reason = "APB address, direction and data, held while the request is up and take
 scheme = "qualified"
 from = ["u_cdc.done_rdata", "u_cdc.done_error"]
 reason = "read data and error held by the core while the acknowledge is up and taken by APB only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so APB's byte offset within a word is ignored"
