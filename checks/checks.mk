@@ -22,8 +22,8 @@ RESET_FANIN_CHECK = timeout 600 $(CHECK_PYTHON) checks/reset_fanin_check.py \
 GRID_CURRENT_CHECK = timeout 600 $(CHECK_PYTHON) checks/grid_current_check.py \
     --lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
 
-.PHONY: check-floorplan check-reset-fanin check-grid-current check-selftest \
-        selftest-floorplan selftest-reset-fanin selftest-grid-current
+.PHONY: check-floorplan check-reset-fanin check-grid-current check-clock-tree check-selftest \
+        selftest-floorplan selftest-reset-fanin selftest-grid-current selftest-clock-tree
 
 check-floorplan:
 	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) --pins flow/vaa.pins
@@ -35,6 +35,17 @@ check-reset-fanin:
 
 check-grid-current:
 	$(GRID_CURRENT_CHECK) --def $(GRID_LAYOUT) $(GRID_CURRENTS)
+
+# Insertion delay and skew of the routed tree, from the flow's own extraction
+CLOCK_LAYOUT ?= build/flow/final.def
+CLOCK_PARASITICS ?= build/flow/final.spef
+CLOCK_TREE_CHECK = timeout 600 openroad -no_splash -exit $(abspath checks/clock_tree_check.tcl)
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock
+	cd $(CHECK_DIR)/clock && CLOCK_DEF=$(abspath $(CLOCK_LAYOUT)) CLOCK_SPEF=$(abspath $(CLOCK_PARASITICS)) \
+	  $(CLOCK_TREE_CHECK) > clock.log 2>&1; status=$$?; grep -e '^clock' -e 'CLOCK TREE' clock.log; \
+	  test $$status -eq 0 && grep -q '^CLOCK TREE PASS' clock.log
 
 # Self-test: each check must fail on a bad input of its own, with the expected message.
 # Arguments: name, command, message.
@@ -52,7 +63,8 @@ define expect_failure
 	fi
 endef
 
-check-selftest: selftest-floorplan selftest-reset-fanin selftest-grid-current selftest-scan selftest-xprop
+check-selftest: selftest-floorplan selftest-reset-fanin selftest-grid-current selftest-clock-tree \
+                selftest-scan selftest-xprop
 	@echo "selftest: every check failed on its bad input"
 
 selftest-floorplan:
@@ -66,3 +78,8 @@ selftest-reset-fanin:
 
 selftest-grid-current:
 	$(call expect_failure,grid_current,$(GRID_CURRENT_CHECK) --def tests/cases/grid/grid.def tests/cases/grid/VDD.current.csv,FAIL  Metal1 .*1 over the limit)
+
+# The placed layout has no tree yet, so its skew is far over the bar
+selftest-clock-tree:
+	@mkdir -p $(SELFTEST_DIR)/clock
+	$(call expect_failure,clock_tree,(cd $(SELFTEST_DIR)/clock && CLOCK_DEF=$(abspath $(CHECK_LAYOUT)) CLOCK_SPEF= $(CLOCK_TREE_CHECK)),clock clk_core: FAIL)

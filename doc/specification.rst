@@ -166,6 +166,14 @@ low, and no flop that drives an SRAM pin changes between clock edges. The
 clock must therefore run during reset. The domain leaves reset at the third
 edge after the port rises, and that edge is the end of reset at the ports.
 
+We define a clock's insertion delay as the largest network latency from
+its port to any sink (register clock pins and SRAM clock pins) at the slow
+corner, and its skew as the spread of those latencies. The routed tree of
+``clk_core`` must keep insertion within 2.55 ns (30% of the period), so that
+the chip's tree can balance the block against its neighbours, and skew
+within 0.43 ns (5% of the period). For ``pclk`` the bars are 6 ns and 1 ns.
+``checks/clock_tree_check.tcl`` measures both on the routed layout.
+
 In ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
 ``test_mode`` high. The scan ports have 10 ns input and output delays, a
 quarter of the shift period. Scan is full scan in eight chains: chain 0
