@@ -314,6 +314,7 @@ Core reset alone (``rst_core_n`` low while ``presetn`` stays high):
   PHASE_SCALE and the counters are cleared. A snapshot in flight is cut
   short without ``snap_tlast``, so the stream's receiver must be reset
   with ``rst_core_n``. Detections accepted but not sent are lost.
+* The staging slots restart at slot 0.
 * Stream words are dropped until edge 3. ``det_ready`` rises after
   edge 3 at the earliest.
 * An APB access that starts while the core is in reset, as seen through
@@ -356,7 +357,10 @@ Scan
      - chain outputs, 0 in the RTL
 
 Both are 0 in functional use. Chain 0 holds the ``pclk`` domain and chains 1
-to 7 hold ``clk_core``.
+to 7 hold ``clk_core``. With ``test_mode`` high the reset ports reach the
+flops directly, so a reset acts at once and leaves the same state as an
+ordinary reset, and the SRAMs neither write nor read: stream words are
+still counted but not stored, and a coefficient write is lost.
 
 Where requests meet
 -------------------

@@ -39,11 +39,14 @@ OP_BATCH = 0x0F
 OP_FIGURES = 0x10
 OP_WAIT_TVALID = 0x11
 OP_WAIT_WORDS = 0x12
+OP_TEST_RESET = 0x13
+OP_TEST_MODE = 0x14
 
 # APB flags
 APB_WRITE = 0x01
 APB_ERROR = 0x02
 APB_BACKGROUND = 0x04
+APB_OTHER = 0x08
 APB_EITHER = 0x10
 
 # writer profiles
@@ -64,6 +67,11 @@ AFTER_BEATS = 2
 MID_READ = 3
 MID_WRITE = 4
 
+# Style 5 is known only to this generator and the testbench. Its samples sit
+# one or two codes inside full scale.
+STYLE_NEAR_LIMIT = 5
+NEAR_LIMIT = [0x7FFE, 0x8001, 0x8001, 0x7FFE, 0x7F01, 0x80FF, 0x7FFD, 0x8003]
+
 UNKNOWN = 0xFFFFFFFF
 RANDOM_GAP = 0xFFFF
 NO_ENTRY = 0xFFFF
@@ -73,9 +81,19 @@ def coef_address(row, column):
     return vm.COEF_BASE + 4 * (16 * row + column)
 
 
+def stimulus_word(seed, index, style):
+    if style != STYLE_NEAR_LIMIT:
+        return vm.stimulus_word(seed, index, style)
+    z = vm.mix64((((seed & vm.MASK32) << 16) | (index & vm.MASK16)) + vm.GOLDEN)
+    word = 0
+    for lane in range(4):
+        word |= NEAR_LIMIT[(z >> (16 * lane)) & 7] << (16 * lane)
+    return word
+
+
 class Pass:
     def __init__(self, number, half, count, seed, style, multiplier, offset, period, rotation,
-                 profile, first):
+                 profile, first, stored):
         self.number = number
         self.half = half
         self.count = count
@@ -87,13 +105,14 @@ class Pass:
         self.rotation = rotation
         self.profile = profile
         self.first = first
+        self.stored = stored
         self.applied = 0
 
     def word(self, position):
         index = self.first + position
         addr = vm.pass_address(self.half, index, self.multiplier, self.offset, self.period,
                                self.rotation)
-        return addr, vm.stimulus_word(self.seed, index, self.style)
+        return addr, stimulus_word(self.seed, index, self.style)
 
     def encode(self):
         word0 = (OP_PASS << 56) | (self.profile << 48) | (self.count << 32) | (self.seed & vm.MASK32)
@@ -142,12 +161,21 @@ class Case:
 
     # APB
 
-    def apb_write(self, addr, data, idle=True, background=False, either=False):
-        error = self.model.apb_write(addr, data, idle)
+    def apb_write(self, addr, data, idle=True, background=False, either=False, lands=True):
+        """lands: False for a write that the block takes but must not keep (test mode)."""
+        if lands:
+            error = self.model.apb_write(addr, data, idle)
+        else:
+            error = False
         flags = APB_WRITE | (APB_ERROR if error else 0)
         flags |= (APB_BACKGROUND if background else 0) | (APB_EITHER if either else 0)
         self.emit((OP_APB << 56) | (flags << 48) | ((addr & 0xFFF) << 32) | (data & vm.MASK32), 0)
         return error
+
+    def apb_other(self, addr, data=0, write=True):
+        """An access to another slave of the bus: penable rises with psel low."""
+        flags = APB_OTHER | (APB_WRITE if write else 0)
+        self.emit((OP_APB << 56) | (flags << 48) | ((addr & 0xFFF) << 32) | (data & vm.MASK32), 0)
 
     def apb_read(self, addr, expected=None, mask=vm.MASK32, idle=True, error=None):
         value, model_error = self.model.apb_read(addr, idle)
@@ -180,10 +208,11 @@ class Case:
     # write stream
 
     def queue_pass(self, half, count=1024, seed=1, style=vm.STYLE_FULL, multiplier=1, offset=0,
-                   period=1024, rotation=0, profile=AVERAGE, first=0):
+                   period=1024, rotation=0, profile=AVERAGE, first=0, stored=True):
+        """stored: False for words sent in test mode, which count but leave the cube as it was."""
         assert multiplier & 1 and 0 < period <= 1024 and 0 < count < 65536
         item = Pass(len(self.passes), half, count, seed, style, multiplier, offset, period,
-                    rotation, profile, first)
+                    rotation, profile, first, stored)
         self.passes.append(item)
         for entry in self.pending:
             if entry.stamp.half != half or entry.relies_on_capacity:
@@ -199,7 +228,13 @@ class Case:
     def _apply(self, item, upto):
         while item.applied < upto:
             addr, data = item.word(item.applied)
+            kept = self.model.cube.get(addr)
             self.model.write_word(addr, data)
+            if not item.stored:
+                if kept is None:
+                    del self.model.cube[addr]
+                else:
+                    self.model.cube[addr] = kept
             item.applied += 1
 
     def _apply_until(self, number, words=None):
@@ -310,8 +345,13 @@ class Case:
         self.emit(OP_FIGURES << 56)
 
     def core_reset(self, trigger, parameter=0, hold=4, access=None, junk=None, edge_det=None,
-                   edge_pass=None, restore=None, edge_read=(vm.PHASE_SCALE, 4), delay_ps=0):
-        """access: (addr, data, ok values, error value) of the APB access met by the reset."""
+                   edge_pass=None, restore=None, edge_read=(vm.PHASE_SCALE, 4), delay_ps=0,
+                   refused_read=False):
+        """access: (addr, data, ok values, error value) of the APB access met by the reset.
+
+        refused_read: a STATUS read starts halfway through the reset and must end with PSLVERR.
+        """
+        assert not (refused_read and access is not None)
         if trigger == AFTER_PASS:
             assert self.passes[parameter].applied == 0 and not self.unapplied()[1:]
             self._apply_until(parameter)
@@ -331,7 +371,7 @@ class Case:
             word3 = error_value
         if restore is not None:
             word3 |= restore << 32
-        word4 = (1 if restore is not None else 0)
+        word4 = (1 if restore is not None else 0) | (8 if refused_read else 0)
         if junk is not None:
             word4 |= 2 | (junk << 16)
         edge_entry = NO_ENTRY
@@ -365,6 +405,18 @@ class Case:
             self.emit(*extra)
         if restore is not None and access is not None:
             self.model.apb_write(access[0], restore)
+
+    def test_mode(self, level):
+        """test_mode changes between two edges once APB is idle."""
+        self.emit((OP_TEST_MODE << 56) | int(level))
+
+    def test_reset(self, edges):
+        """Core reset through the test-mode bypass, edges after the last detection was taken."""
+        assert edges >= 2 and not self.unapplied()
+        self.lose_pending()
+        self.model.core_reset()
+        self.dynamic = False
+        self.emit((OP_TEST_RESET << 56) | edges)
 
     def queue_pass_silent(self, **arguments):
         """A pass that the reset step itself starts at edge 3."""
@@ -505,6 +557,11 @@ def edge_matrix():
     return matrix
 
 
+def identity_matrix():
+    return [[coefficient(16384, 0) if row == column else 0 for column in range(16)]
+            for row in range(16)]
+
+
 def table_sweep():
     """(PHASE_SCALE, dopplers) groups whose slots 1 to 3 reach every quarter-wave entry."""
     def entries(scale, doppler):
@@ -571,6 +628,14 @@ def case_registers():
     for addr in sorted(vm.REGISTER_RESET):
         case.apb_read(addr)
 
+    # penable on the shared bus for another slave's accesses
+    case.apb_other(vm.CTRL, 1)
+    case.apb_other(vm.PHASE_SCALE, 0x155)
+    case.apb_other(coef_address(0, 0), 0x12345678)
+    case.apb_other(vm.STATUS, write=False)
+    case.apb_read(vm.CTRL)
+    case.apb_read(vm.PHASE_SCALE)
+
     # writer state seen in STATUS and WORD_COUNT while the matrix loads
     first = case.queue_pass(0, profile=BURST, seed=11, **ORDERS[1])
     case.load_matrix(moderate_matrix(rng))
@@ -613,6 +678,17 @@ def case_registers():
     case.drain()
     case.check()
     case.apb_read(vm.OVERRUN_TAG, 0xA5)
+
+    # WORD_COUNT carries into its upper half, with the writer at one word a
+    # cycle and the gather reading the other half around it
+    count = 0x10040 - case.model.word_count
+    number = case.queue_pass(1, count=count, profile=BURST, seed=18)
+    case.ready(READY_RANDOM, 160)
+    for _ in range(24):
+        case.det(random_doppler(rng), rng.randint(0, 1), gap=RANDOM_GAP)
+    case.wait_pass(number)
+    case.drain()
+    case.check()
     return case
 
 
@@ -778,6 +854,33 @@ def case_core_reset():
                             access=(coef_address(row, column), new, (new,), old))
             case.apb_read(coef_address(row, column))
     case.check()
+
+    # test-mode resets swept across the life of a snapshot, then one clean
+    # snapshot that must use the PHASE_SCALE of 4 again
+    case.set_phase_scale(9)
+    for edges in list(range(2, 64)) + list(range(64, 190, 3)):
+        case.set_run(True)
+        case.det(random_doppler(rng), rng.randint(0, 3))
+        case.test_reset(edges)
+    case.set_run(True)
+    case.det(random_doppler(rng), rng.randint(0, 3), tag=0xE8)
+    case.drain()
+    case.check()
+
+    # a test-mode reset while a word waits in the staging skid for a free sample bank
+    case.set_run(True)
+    for _ in range(3):
+        case.det(random_doppler(rng), rng.randint(0, 3))
+    case.test_reset(80)
+    case.apb_read(vm.STATUS)
+    case.set_run(True)
+    case.det(random_doppler(rng), rng.randint(0, 3), tag=0xE9)
+    case.drain()
+    case.check()
+
+    # an access that starts well inside a core reset is refused at once
+    case.core_reset(AT_ONCE, hold=48, refused_read=True)
+    case.check()
     return case
 
 
@@ -920,6 +1023,33 @@ def case_coef():
     case.set_run(True)
     case.drain()
     case.check()
+
+    # RUN cleared while the array works on a snapshot and no beat is presented yet
+    case.ready(READY_HIGH)
+    case.det(random_doppler(rng), rng.randint(0, 3), tag=0xC6)
+    case.cycles(40)
+    case.set_run(False)
+    case.apb_write(coef_address(7, 7), 0x11112222, idle=False)
+    case.apb_read(vm.STATUS, idle=False)
+    case.drain()
+    case.apb_read(vm.STATUS)
+
+    # test_mode holds every SRAM disabled, so a coefficient write and stream words are lost
+    case.test_mode(True)
+    case.apb_write(coef_address(2, 9), 0x0BADF00D, either=True, lands=False)
+    case.apb_write(coef_address(5, 9), 0x0BADF00D, either=True, lands=False)
+    number = case.queue_pass(1, count=8, profile=BURST, seed=53, stored=False)
+    case.wait_pass(number, extra=16)
+    case.test_mode(False)
+    number = case.queue_pass(1, count=1016, first=8, profile=BURST, seed=53)
+    case.wait_pass(number)
+    case.apb_read(coef_address(2, 9))
+    case.apb_read(coef_address(5, 9))
+    case.set_run(True)
+    case.det(0, 2, tag=0xC7)
+    case.det(11, 3, tag=0xC8)
+    case.drain()
+    case.check()
     return case
 
 
@@ -984,22 +1114,53 @@ def case_overrun():
     case.drain()
     case.check()
 
-    # reads held back by the writer in bank 0 while the half starts a new pass
+    # reads held back by the writer in bank 0, the oldest detection once in each read context
     bank_first = ORDERS[2]
     case.queue_pass(0, profile=BURST, seed=66, **bank_first)
     number = case.queue_pass(1, profile=BURST, seed=67, **bank_first)
     case.wait_pass(number)
+    for doppler, range_bin, tag in ((21, 0, 0x8C), (-17, 1, 0x8D), (3, 0, 0x8E), (-25, 1, 0x8F)):
+        hammer = case.queue_pass(1, count=48, profile=BURST, seed=67, **bank_first)
+        case.wait_words(hammer, 8)
+        case.det(doppler, range_bin, tag=tag)
+        case.wait_pass(hammer)
+        case.drain()
+
+    # The same while the half starts a new pass, in all four read contexts at
+    # once. The pass is queued behind the hammer so that no idle cycle lets a
+    # read through first.
     hammer = case.queue_pass(1, count=96, profile=BURST, seed=67, **bank_first)
     case.wait_words(hammer, 8)
-    case.det(13, 1, tag=0x90, reopened=True)
-    case.wait_pass(hammer, extra=0)
-    case.cycles(1)
+    for doppler, range_bin, tag in ((13, 1, 0x90), (-6, 0, 0x92), (29, 1, 0x93), (-30, 0, 0x94)):
+        case.det(doppler, range_bin, tag=tag, reopened=True)
     number = case.queue_pass(0, profile=BURST, seed=66, **bank_first)
     case.wait_pass(number)
     case.drain()
     number = case.queue_pass(1, profile=BURST, seed=67, **bank_first)
     case.wait_pass(number)
     case.det(-13, 0, tag=0x91)
+    case.drain()
+    case.check()
+
+    # flagged and clean snapshots back to back, each flag staying with its own snapshot
+    number = case.queue_pass(1, count=100, profile=BURST, seed=68)
+    case.wait_pass(number)
+    for index in range(8):
+        case.det(random_doppler(rng), 2 * (index & 1) + rng.randint(0, 1), tag=0xA0 + index)
+    case.drain()
+    case.check()
+
+    # Every staging slot filled while RUN is 0, clean in slots 0 to 3 and flagged
+    # in slots 4 to 7, so that no slot's flag can come from the slot four places
+    # away. The ring of eight slots restarts at slot 0 after a core reset.
+    while case.model.det_count % 8:
+        case.det(random_doppler(rng), rng.randint(0, 1))
+    case.drain()
+    case.set_run(False)
+    for index in range(8):
+        case.det(random_doppler(rng), 2 * int(index >= 4) + rng.randint(0, 1), tag=0xB0 + index)
+    case.cycles(300)
+    case.set_run(True)
     case.drain()
     case.check()
     return case
@@ -1043,6 +1204,21 @@ def case_phases():
         for _ in range(3):
             case.det(random_doppler(rng), rng.randint(2, 3))
         case.drain()
+    case.check()
+
+    # results one or two codes inside full scale, through the rotator and the array
+    case.set_run(False)
+    case.load_matrix(identity_matrix())
+    number = case.queue_pass(1, profile=BURST, seed=74, style=STYLE_NEAR_LIMIT, **ORDERS[2])
+    case.wait_pass(number)
+    case.set_run(True)
+    for _ in range(3):
+        case.det(0, rng.randint(2, 3))
+    case.drain()
+    case.set_phase_scale(256)
+    for doppler in (1, -1, 2):
+        case.det(doppler, rng.randint(2, 3))
+    case.drain()
     case.check()
     return case
 

@@ -33,6 +33,8 @@ module vaa_tb;
   localparam logic [7:0] OP_FIGURES = 8'h10;
   localparam logic [7:0] OP_WAIT_TVALID = 8'h11;
   localparam logic [7:0] OP_WAIT_WORDS = 8'h12;
+  localparam logic [7:0] OP_TEST_RESET = 8'h13;
+  localparam logic [7:0] OP_TEST_MODE = 8'h14;
 
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] DET_COUNT = 12'h010;
@@ -46,12 +48,16 @@ module vaa_tb;
   localparam int EXPECT_OK = 0;
   localparam int EXPECT_ERROR = 1;
   localparam int EXPECT_EITHER = 2;
+  localparam int EXPECT_OTHER = 3;
+  localparam int OTHER_EDGES = 8;
 
   // drive and sample points inside a cycle
   localparam real CONTROL_DELAY = 0.5;
   localparam real DRIVE_DELAY = 1.0;
   localparam real RESET_DELAY = 2.0;
   localparam real RELEASE_DELAY = 0.25;
+  localparam real BYPASS_DELAY = 2.0;
+  localparam real BYPASS_STEP = 0.25;
   localparam real APB_PERIOD = 20.0;
   localparam real APB_PHASE = 3.3;
 
@@ -159,8 +165,10 @@ module vaa_tb;
   function automatic logic [15:0] styled_lane(input logic [15:0] lane, input logic [3:0] style);
     logic [15:0] ties [8];
     logic [15:0] full_scale [8];
+    logic [15:0] near_limit [8];
     ties = '{16'h4000, 16'hC000, 16'h2000, 16'hE000, 16'h0001, 16'h8000, 16'h7FFF, 16'h0000};
     full_scale = '{16'h5A82, 16'hA57E, 16'h4E21, 16'hB1DF, 16'h55F0, 16'hAA0F, 16'h4269, 16'hBD97};
+    near_limit = '{16'h7FFE, 16'h8001, 16'h8001, 16'h7FFE, 16'h7F01, 16'h80FF, 16'h7FFD, 16'h8003};
     case (style)
       4'd1: begin
         case (lane[2:0])
@@ -175,6 +183,7 @@ module vaa_tb;
       4'd2: return {{3{lane[15]}}, lane[15:3]};
       4'd3: return ties[lane[2:0]];
       4'd4: return full_scale[lane[2:0]];
+      4'd5: return near_limit[lane[2:0]];
       default: return lane;
     endcase
   endfunction
@@ -283,6 +292,7 @@ module vaa_tb;
   int          track_overrun_tag = 0;
   int          track_word_count = 0;
   bit          det_fired = 1'b0;
+  longint unsigned accept_cycle = 0;
   bit          victim_hold = 1'b0;
   int          victim_entry = -1;
 
@@ -330,6 +340,7 @@ module vaa_tb;
         expected_queue.push_back(sample_det_entry);
         track_det_count++;
         det_fired = 1'b1;
+        accept_cycle = core_cycle;
       end
     end
 
@@ -720,14 +731,28 @@ module vaa_tb;
           penable = 1'b1;
           apb_phase_edge = apb_edges + 1;
           state = 2;
+        end else if (state == 3) begin
+          // another slave's access phase, with psel low and no answer from this one
+          penable = 1'b1;
+          apb_access_edges++;
+          if (apb_access_edges > OTHER_EDGES) begin
+            penable = 1'b0;
+            apb_last_rdata = '0;
+            apb_last_error = 1'b0;
+            apb_last_aborted = 1'b0;
+            apb_completed++;
+            state = 0;
+            apb_busy = 1'b0;
+            apb_access_edges = 0;
+          end
         end else if (apb_requests.size() > 0) begin
           request = apb_requests.pop_front();
-          psel = 1'b1;
+          psel = request.expect_kind != EXPECT_OTHER;
           penable = 1'b0;
           paddr = request.addr;
           pwrite = request.write;
           pwdata = request.write ? request.data : 32'd0;
-          state = 1;
+          state = (request.expect_kind == EXPECT_OTHER) ? 3 : 1;
           apb_busy = 1'b1;
           apb_access_edges = 0;
         end
@@ -897,7 +922,12 @@ module vaa_tb;
     track_word_count = 0;
     victim_hold = 1'b0;
 
-    repeat (hold) @(posedge clk_core);
+    if (flags[3]) begin
+      repeat (hold / 2) @(posedge clk_core);
+      apb_read_now(STATUS, EXPECT_ERROR, value, error);
+      repeat (hold - hold / 2) @(posedge clk_core);
+    end else
+      repeat (hold) @(posedge clk_core);
     @(negedge clk_core);
     #(RELEASE_DELAY);
     rst_core_n = 1'b1;
@@ -952,6 +982,47 @@ module vaa_tb;
       apb_post(1'b1, access[43:32], after[63:32], EXPECT_OK, '0, '0, 1'b0);
       apb_wait();
     end
+  endtask
+
+  // Core reset through the test-mode bypass, a given number of edges after the
+  // last detection was taken. The pulse sits between two edges, so only the
+  // asynchronous clears act and no SRAM sees test_mode.
+
+  task automatic run_test_reset(input int edges);
+    longint unsigned start;
+    apb_wait();
+    start = core_cycle;
+    while (detection_queue.size() > 0 || det_valid === 1'b1) begin
+      control_tick();
+      if (core_cycle - start > 20000)
+        fail("test-mode reset: detection never taken");
+    end
+    while (core_cycle < accept_cycle + longint'(edges))
+      control_tick();
+    #(BYPASS_DELAY - CONTROL_DELAY);
+
+    test_mode = 1'b1;
+    #(BYPASS_STEP);
+    rst_core_n = 1'b0;
+    #(BYPASS_STEP);
+    if (det_ready !== 1'b0 || snap_tvalid !== 1'b0)
+      fail($sformatf("det_ready %0b and snap_tvalid %0b did not fall with a test-mode reset",
+                     det_ready, snap_tvalid));
+    expected_queue.delete();
+    beat_index = 0;
+    previous_refused = 1'b0;
+    track_det_count = 0;
+    track_snap_count = 0;
+    track_overrun_count = 0;
+    track_overrun_tag = 0;
+    track_word_count = 0;
+    rst_core_n = 1'b1;
+    #(BYPASS_STEP);
+    test_mode = 1'b0;
+
+    // the pclk side may have seen the pulse through its synchronizer
+    repeat (6) @(posedge pclk);
+    #(DRIVE_DELAY + CONTROL_DELAY);
   endtask
 
   // APB reset in mid-access
@@ -1194,7 +1265,8 @@ module vaa_tb;
         OP_APB: begin
           word1 = next_word();
           apb_post(word[48], word[43:32], word[31:0],
-                   word[52] ? EXPECT_EITHER : (word[49] ? EXPECT_ERROR : EXPECT_OK),
+                   word[51] ? EXPECT_OTHER : word[52] ? EXPECT_EITHER
+                   : (word[49] ? EXPECT_ERROR : EXPECT_OK),
                    word1[63:32], word1[31:0], !word[48]);
           if (!word[50])
             apb_wait();
@@ -1211,6 +1283,13 @@ module vaa_tb;
           wait_cycles(int'(word[47:32]));
         end
         OP_WAIT_WORDS: wait_pass(int'(word[15:0]), int'(word[47:32]), "words");
+        OP_TEST_RESET: run_test_reset(int'(word[15:0]));
+        OP_TEST_MODE: begin
+          apb_wait();
+          @(posedge clk_core);
+          #(BYPASS_DELAY);
+          test_mode = word[0];
+        end
         OP_DET: begin
           entry = int'(word[15:0]);
           if (current_batch >= 0) begin
