@@ -22,7 +22,7 @@ step() {
 }
 
 step model python3 -m model.test_vaa_model
-step function signoff run signoff/vaa.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/vaa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step placement make place
 step equivalence make equivalence
 step early signoff run signoff/vaa.toml --early build/flow/placed.def --out build/signoff/ci-early
