@@ -10,8 +10,9 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 # Synthesis: output folder, constraints, RTL sources
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# Layout stages: one OpenROAD Tcl script each
-LAYOUT = laypnr -exit -no_splash -threads 8
+# Layout stages: one OpenROAD Tcl script each, with the settings that only laypnr knows
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+LAYOUT = FLOW_TOOL_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads 8
 
 # Equivalence of the placed netlist with the RTL
 # The reference is the RTL without scan_out, whose chains the RTL lacks, and the
