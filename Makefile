@@ -1,4 +1,4 @@
-# Build of the vaa block: synthesis, floorplan and placement
+# Build of the vaa block, from synthesis to the routed GDS, its views and sign-off
 #
 # A stage reruns only when the content of its inputs changes. Each stage has a key file
 # that holds a checksum of its inputs and of the tool versions, and the key is rewritten
@@ -12,18 +12,26 @@ SHELL := /bin/bash
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+VIEW_DIR := $(BUILD)/views
+SIGNOFF_DIR := $(BUILD)/signoff/vaa
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/vaa_func.sdc constraints/vaa_common.sdc
+LAYOUT_SETUP = flow/setup.tcl $(LAYOUT_SETTINGS)
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place equivalence pictures force
+.PHONY: synth floorplan place cts global_route route final views signoff equivalence pictures force
 
 synth: $(SYNTH_DIR)/vaa_top.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+global_route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 equivalence: $(EQUIVALENCE_DIR)/passed
-pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/placed.png
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
 
 # Content keys
 define content_key
@@ -36,10 +44,25 @@ $(SYNTH_DIR)/inputs.key: force
 	$(call content_key,$(RTL) $(FUNC_SDC) tools/synth.tcl)
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/vaa_top.v force
-	$(call content_key,$(SYNTH_DIR)/vaa_top.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/vaa.pins)
+	$(call content_key,$(SYNTH_DIR)/vaa_top.v $(FUNC_SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/vaa.pins)
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/floorplan.odb force
-	$(call content_key,$(FLOW_DIR)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl)
+	$(call content_key,$(FLOW_DIR)/floorplan.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl)
+
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/placed.odb force
+	$(call content_key,$(FLOW_DIR)/placed.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/cts.tcl flow/report.tcl)
+
+$(FLOW_DIR)/global_route.key: $(FLOW_DIR)/cts.odb force
+	$(call content_key,$(FLOW_DIR)/cts.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/global_route.tcl flow/report.tcl)
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/global_route.odb force
+	$(call content_key,$(FLOW_DIR)/global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/route.tcl)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.odb force
+	$(call content_key,$(FLOW_DIR)/route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/final.tcl flow/report.tcl)
+
+$(FLOW_DIR)/gds.key: $(FLOW_DIR)/final.def force
+	$(call content_key,$(FLOW_DIR)/final.def flow/stream.py)
 
 # Stages
 $(SYNTH_DIR)/vaa_top.v: $(SYNTH_DIR)/inputs.key
@@ -53,8 +76,84 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
 
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.key
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.key
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+
+# The GDS is streamed from the DEF's folder, so that the DEF's vias resolve
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
+	cd $(FLOW_DIR) && $(PYTHON_EXE) $(CURDIR)/flow/stream.py final.def final.gds 2>&1 | tee stream.log
+
+# Hand-off views
+VIEWS := vaa_top.gds vaa_top.lef vaa_top_slow.lib vaa_top_fast.lib vaa_top.v vaa_top.spef \
+    vaa_func.sdc vaa_shift.sdc vaa_common.sdc vaa.pins
+views: $(addprefix $(VIEW_DIR)/,$(VIEWS))
+
+$(VIEW_DIR)/vaa_top.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/vaa_top.v: $(FLOW_DIR)/final.def
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEW_DIR)/vaa_top.spef: $(FLOW_DIR)/final.def
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/final.spef $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/vaa.pins: flow/vaa.pins
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/vaa_top.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	FLOW_BUILD=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(VIEW_DIR)/lef.log
+
+# The timing views read the functional constraints without their driving cells, which
+# would count into every arc of the model.
+$(VIEW_DIR)/vaa_func_view.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' constraints/vaa_common.sdc > $(VIEW_DIR)/vaa_common_view.sdc
+	sed 's|constraints/vaa_common.sdc|$(VIEW_DIR)/vaa_common_view.sdc|' constraints/vaa_func.sdc > $@
+
+$(VIEW_DIR)/vaa_top_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/vaa_func_view.sdc flow/timing_view.tcl
+	FLOW_BUILD=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
+	    $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(VIEW_DIR)/lib_$*.log
+	test -s $@
+
+# Sign-off of the routed block, from a clean build
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	$(MAKE) final
+	signoff run signoff/vaa.toml --out $(SIGNOFF_DIR)
+
 # Pictures of the stages
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
 	test -s $@
+
+# Project checks, protocol models and the CI entry point
+include checks/checks.mk
+include tools/checks.mk
+include tools/sim.mk
+
+.PHONY: model ci
+
+model:
+	model/murphi/check.sh
+
+ci:
+	tests/ci.sh

@@ -56,10 +56,11 @@ channel (bank0 and bank2 as drawn, with pins south; bank1 and bank3 mirrored, wi
 north). The read registers, the address and write-data drivers and the tie cells of both
 banks of a pair sit in that channel, and its open end leads into the spine, where the
 gather and the bank arbitration are. Under each pair a 64x64 macro lies back to back
-with the lower bank and faces south: the staging SRAM in the west column, next to the
-gather's write port and the rotator, and the first matrix SRAM in the east column, above
-the lanes. The second matrix SRAM faces north towards the lanes. It is lifted 121 um off
-the south edge, so that the output stage and the snapshot pins keep a band below it.
+with the lower bank, 2 um below it, and faces south: the staging SRAM in the west
+column, next to the gather's write port and the rotator, and the first matrix SRAM in
+the east column, above the lanes. The second matrix SRAM faces north towards the lanes.
+It is lifted 121 um off the south edge, so that the output stage and the snapshot pins
+keep a band below it.
 
 The channel width follows from the traffic out of it. Each bank has about 140 signal
 pins in use (64 data in, 64 data out, address and controls), so close to 300 nets leave
@@ -87,7 +88,7 @@ a quarter more horizontal tracks.
      - north, into the west channel
    * - staging
      - ``u_staging``
-     - 4.80, 568.06
+     - 4.80, 566.06
      - R0
      - south
    * - bank 2
@@ -102,7 +103,7 @@ a quarter more horizontal tracks.
      - north, into the east channel
    * - matrix 0
      - ``u_pipe.u_coef_store.g_sram[0]``
-     - 1,440.80, 568.06
+     - 1,440.80, 566.06
      - R0
      - south, towards the lanes
    * - matrix 1
@@ -116,11 +117,16 @@ design with any other count. That leaves these regions for the logic:
 
 * the spine between the columns, 651.5 um wide and the full core height, for the gather,
   the bank arbitration, the read multiplexer and the staging write port;
-* the south-west, 564 um high under the west column, for the writer next to the
+* the south-west, 562 um high under the west column, for the writer next to the
   ``cw_*`` pins and for the APB slave and the synchronizers next to the west pins;
 * the south centre, for the staging read port, the rotator and the sample buffer;
-* the lane band, 379 um high between the two matrix SRAMs, for the four lanes;
+* the lane band, 377 um high between the two matrix SRAMs, for the four lanes;
 * the output band, 121 um high under the second matrix SRAM.
+
+The two macros back to back keep a gap of 2 um. Abutted, the Metal2 shapes at their
+edges stand 0.05 um apart across the seam, against the kit's spacing of 0.21 um (rule
+M2.b), which gave 2,582 markers along the two seams of the first routed layout. The gap
+is narrower than a row, so no cells stand in it.
 
 Keep-outs are 3.78 um (one row) on the pin side of each macro, enough for the router to
 reach the pins while the read registers stay right behind them, and 1.92 um on the side
@@ -187,7 +193,7 @@ offers no logic to connect to. The north and east edges have no pins.
 
 The pitches are whole numbers of tracks (ten on Metal2, eleven on Metal3), so every pin
 lands on a track. The highest west pin is at 520.8 um, below the staging SRAM at
-568.1 um.
+566.1 um.
 
 Scan chains
 -----------
@@ -195,9 +201,9 @@ Scan chains
 Synthesis maps every flop to a reset flop with a scan twin, and the floorplan stage
 swaps in the twins before the grid is built. After a first global placement the flops
 are stitched into eight chains by location: chain 0 holds the 84 flops of the ``pclk``
-domain, and the ``clk_core`` flops are cut by x into seven strips of equal count
-(619 or 620 flops each), each walked in bands 40 um high. No chain ends on the first stage of
-a synchronizer. The chains then get their port buffers, and the timing-driven placement
+domain, and the ``clk_core`` flops are cut by x into seven strips of equal count (619 or
+620 flops each), each walked in bands 40 um high. No chain ends on the first stage of a
+synchronizer. The chains then get their port buffers, and the timing-driven placement
 follows.
 
 Clock trees
@@ -234,8 +240,9 @@ Power grid
 The standard cells draw from Metal1 rails along the rows, 0.44 um wide, which join
 TopMetal1 straps through via stacks wherever they cross. The TopMetal1 straps run north
 to south, 2.2 um wide, one VDD and one VSS strap every 75.6 um (59 straps), and they are
-the block's supply pins. TopMetal2 is left to the top level. Metal5 carries no strap over
-the standard cells, because it is the only layer that signals can use across a macro.
+the block's supply pins. TopMetal2 is left to the top level. Metal5 carries no strap
+over the standard cells, because it is the only layer that signals can use across a
+macro.
 
 The SRAMs' supply pins run north to south on Metal4 and are named ``VDD!``,
 ``VDDARRAY!`` and ``VSS!``, so each needs a connection rule of its own. ``VDD!`` covers
@@ -267,12 +274,15 @@ IR drop and current
 
 The specification allows a static drop of 3% per rail, 36 mV at the typical 1.2 V, and
 the top level's grid takes its share of that before our TopMetal1 pins. A vectorless
-estimate of the placed block at the slow corner gives 76 mW before the clock tree (10 mW
-of it in the SRAMs), so we plan for about 100 mW, or 85 mA. Since the TopMetal1 straps
-are the pins, our own drop lies in the rails and via stacks. A rail carries at most about
-0.3 uA per um and has 0.31 ohm per um, so over the 75.6 um between two straps of its net
-it drops less than 0.1 mV, and the via stack that feeds it about 0.2 mV. The block's own
-drop is therefore well under 1 mV, about 0.1%, which leaves nearly all of the budget to the
-top level. The same figures keep every segment far below the LEF's DC current limits
-(1 mA per um on Metal1, 2 on Metal5, 15 on TopMetal1). Sign-off measures the drop on
-the routed layout with the workload's activity, and these estimates do not replace it.
+estimate of the first placed block (two lanes) at the slow corner gave 76 mW before the
+clock tree (10 mW of it in the SRAMs), so we plan for about 100 mW, or 85 mA. Since the
+TopMetal1 straps are the pins, our own drop lies in the rails and via stacks. A rail
+carries at most about 0.3 uA per um and has 0.31 ohm per um, so over the 75.6 um between
+two straps of its net it drops less than 0.1 mV, and the via stack that feeds it about
+0.2 mV. The block's own drop is therefore well under 1 mV, about 0.1%, which leaves
+nearly all of the budget to the top level. The same figures keep every segment far below
+the LEF's DC current limits (1 mA per um on Metal1, 2 on Metal5, 15 on TopMetal1).
+Sign-off measures the drop on the routed layout with the workload's activity, and these
+estimates do not replace it. On the routed block with four lanes it measured 18.8 mW for
+the workload at the typical corner and a static drop of 0.05% (about 0.6 mV), with the
+supplies fed over the TopMetal1 pins.

@@ -5,10 +5,10 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 # Outline
-# The core is fixed at RTL freeze and never grows (doc/floorplan.rst). It holds 281 rows
-# of 4,424 sites, and the die leaves one row and ten sites around it.
-set core {4.80 3.78 2128.32 1065.96}
-set die {0 0 2133.12 1069.74}
+# The core is fixed at RTL freeze and never grows (doc/floorplan.rst). It holds 294 rows
+# of 4,626 sites, and the die leaves one row and ten sites around it.
+set core {4.80 3.78 2225.28 1115.10}
+set die {0 0 2230.08 1118.88}
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 lassign $core core_left core_bottom core_right core_top
 
@@ -48,18 +48,24 @@ lassign [lsort -dictionary $banks] bank0 bank1 bank2 bank3
 lassign [lsort -dictionary $matrix] matrix0 matrix1
 
 # Two columns of SRAMs hang from the top edge, each macro's pins facing open logic.
-# A pair of banks faces across an 80 um channel, and the third macro of each column
-# sits back to back under the second bank with its pins facing south.
+# A pair of banks faces across a 100 um channel, and the third macro of each column
+# sits 2 um under the second bank with its pins facing south.
 set bank_master [[ord::get_db] findMaster $bank_cell]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set macro_width [ord::dbu_to_microns [$bank_master getWidth]]
 set small_height [ord::dbu_to_microns [[[ord::get_db] findMaster $small_cell] getHeight]]
-set channel 80.0
+# About 300 nets leave each channel eastwards on Metal3 and Metal5, which at 80 um
+# overflowed in global routing.
+set channel 100.0
 set west_x $core_left
 set east_x [expr {$core_right - $macro_width}]
 set bank0_y [expr {$core_top - $bank_height}]
 set bank1_y [expr {$bank0_y - $channel - $bank_height}]
-set under_y [expr {$bank1_y - $small_height}]
+
+# The macros back to back keep a gap, because abutted their Metal2 shapes stand 0.05 um
+# apart across the seam, against the kit's spacing of 0.21 um (M2.b).
+set back_gap 2.0
+set under_y [expr {$bank1_y - $back_gap - $small_height}]
 
 place_macro -macro_name $bank0 -location [list $west_x $bank0_y] -orientation R0 -exact
 place_macro -macro_name $bank1 -location [list $west_x $bank1_y] -orientation MX -exact
@@ -99,6 +105,23 @@ foreach name [list $bank0 $bank1 $staging $bank2 $bank3 $matrix0 $matrix1] {
     if {$right < $core_right - 1} {
         create_blockage -region [list $right $bottom [expr {$right + $side_keepout}] $top]
     }
+}
+
+# Die margin beside the columns
+# Global routing takes the 4.8 um margin between a column and the die edge for a narrow
+# north-south channel past the macros, and overflows there. It is closed to signal layers,
+# which also keeps wires off the block's edge next to the macros.
+set margin_layers {Metal2 Metal3 Metal4 Metal5}
+set west_bottom [ord::microns_to_dbu $under_y]
+set east_bottom [ord::microns_to_dbu $matrix1_y]
+set top [ord::microns_to_dbu [lindex $die 3]]
+set east_edge [ord::microns_to_dbu [lindex $die 2]]
+foreach name $margin_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+        0 $west_bottom [ord::microns_to_dbu $core_left] $top
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+        [ord::microns_to_dbu $core_right] $east_bottom $east_edge $top
 }
 
 # Pins

@@ -13,12 +13,18 @@ stitch_scan_chains
 # Port buffers, once the chains reach their ports
 buffer_ports
 
+# Case analysis keeps repair off the nets of scan_en and test_mode, which reach every
+# flop, clock gate and SRAM. Both are freed until the buffer trees are in, and the
+# constraints are read again before any report.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Timing-driven placement with the chains in place
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+read_sdc constraints/vaa_func.sdc
 estimate_parasitics -placement
 
 write_def $build/placed.def

@@ -1,0 +1,25 @@
+# Liberty view of the routed block at one corner
+# Each corner gets a session of its own, because with both loaded the fast view takes
+# the slow corner's clock-to-output times.
+
+set corner $::env(VIEW_CORNER)
+set build $::env(FLOW_BUILD)
+set views $::env(VIEW_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count 8
+
+set libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
+}
+foreach library [dict get $libraries $corner] {
+    read_liberty $platform/lib/$library.lib
+}
+read_db $build/final.odb
+
+# The view's SDC has no driving cells, which would count into every arc
+set ::clock_tree_built 1
+read_sdc $views/vaa_func_view.sdc
+read_spef $build/final.spef
+
+write_timing_model -library_name vaa_top_$corner $views/vaa_top_$corner.lib
