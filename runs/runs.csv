@@ -1,0 +1,12 @@
+run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_um2
+001-place-four-lanes,uncommitted,placement,0.85,0.0,,,,1365344
+002-bank-channel-congestion first pass settings,uncommitted,global route,0.90,0.0,0.10,443,,1403051
+002-bank-channel-congestion margin closed,uncommitted,global route,0.97,0.0,0.10,306,,1404076
+002-bank-channel-congestion 100 um channels,uncommitted,global route,0.83,0.0,0.10,2,,1403265
+003-routed-block,uncommitted,routed and extracted,0.87,0.0,0.07,1,0,1403265
+003-routed-block sign-off slack and electrical,uncommitted,sign-off quick,0.274,0.0,0.061,1,0,1403265
+004-output-stage-rebuild,uncommitted,routed and extracted,0.61,0.0,0.07,0,0,1401541
+004-output-stage-rebuild sign-off slack and electrical,uncommitted,sign-off quick,0.612,0.0,0.054,0,0,1401541
+005-signoff-first-layout,uncommitted,sign-off whole,0.274,0.0,0.061,1,0,1403265
+006-macro-gap,uncommitted,routed and extracted,0.95,0.0,0.06,0,0,1403290
+007-signoff-final-layout,uncommitted,sign-off whole,0.339,0.0,0.064,0,0,1403290
