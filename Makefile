@@ -134,10 +134,19 @@ $(VIEW_DIR)/vaa_top_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/vaa_func_view.sdc f
 	test -s $@
 
 # Sign-off of the routed block, from a clean build
+# The whole sign-off, then the project's own checks; every part runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+OWN_CHECKS := check-floorplan check-reset-fanin check-scan check-xprop check-clock-tree \
+              check-grid-current check-selftest
+
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 	$(MAKE) final
-	signoff run signoff/vaa.toml --out $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/vaa.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Pictures of the stages
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb
