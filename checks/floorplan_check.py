@@ -19,6 +19,9 @@ RESET_PORTS = ("rst_core_n", "presetn")
 MATRIX_LIFT = (110.0, 130.0)
 BALANCE = 0.10
 TOLERANCE = 0.005
+# Macros back to back keep a gap narrower than a row, so that the kit's Metal2 and
+# n-well spacing holds across the seam (doc/floorplan.rst)
+SEAM_GAP = 2.0
 
 # DEF orientations that keep or flip the LEF's y axis
 KEEPS_Y = {"N": True, "FN": True, "FS": False, "S": False}
@@ -229,8 +232,10 @@ def main():
             faults.append(f"{upper} does not hang from the north edge")
         channels.append(f"{side} channel {gap:.2f} um")
         under = staging[0] if side == "west" else matrix[0]
-        if column[under] != side or abs(box(under)[3] - box(lower)[1]) > TOLERANCE:
-            faults.append(f"{under} does not sit back to back under {lower}")
+        seam = box(lower)[1] - box(under)[3]
+        if column[under] != side or not 0 <= seam <= SEAM_GAP + TOLERANCE:
+            faults.append(f"{under} does not sit back to back under {lower} "
+                          f"(gap {seam:.2f} um, 0 to {SEAM_GAP} um)")
         if edge[under] != "south":
             faults.append(f"{under} has its pins {edge[under]}, not south")
     lift = box(matrix[1])[1] - core[1]
