@@ -49,3 +49,69 @@ run, and reads the constraints again before the reports.
 
 Placement slack is read with ideal clocks and estimated wires. Hold is not judged at
 this stage.
+
+Cells by unit at the first synthesis
+------------------------------------
+
+The lane count was set from these counts: two lanes gave 24,427 cells and four gave
+35,460, and 35,460 lies nearer the planned 31,000. Both columns come from the ``units.txt``
+of the first synthesis of the complete RTL at each lane count. The plan's line for tie
+cells and hold padding (200 to 1,600 cells) has no column here, since ties and delay
+cells are added after synthesis. Cells are
+counted before port buffers, tie-fanout repair and scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan at L = 2
+     - L = 2
+     - L = 4
+   * - cube writer
+     - 600
+     - 211
+     - 211
+   * - bank ports (4)
+     - 1,400
+     - 830
+     - 842
+   * - gather
+     - 1,500
+     - 782
+     - 799
+   * - staging
+     - 400
+     - 524
+     - 527
+   * - rotator
+     - 5,000
+     - 6,759
+     - 6,814
+   * - sample buffer
+     - 1,800
+     - 2,368
+     - 2,372
+   * - calibration lanes
+     - 14,400
+     - 10,487
+     - 21,140
+   * - coefficient store
+     - 500
+     - 622
+     - 857
+   * - output stage
+     - 800
+     - 197
+     - 348
+   * - APB, crossing, registers, synchronizers
+     - 2,500
+     - 1,025
+     - 1,023
+   * - top level and pipe glue
+     - 
+     - 622
+     - 527
+   * - total
+     - 29,500 to 31,000
+     - 24,427
+     - 35,460
