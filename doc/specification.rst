@@ -288,3 +288,10 @@ the lowest count, over the halves, of detections of a half whose last beat
 left before the writer's first word back in that half (at least 24). Two small Murphi models cover the gather's ordering with its slots
 and the bank arbitration, and the output stage cycle by cycle
 (:doc:`protocol_models`).
+
+The block is one flat level with no hardened partition inside it, so the
+sign-off's timing of the routed layout is already flat and there is no
+hierarchy to time across. The project's own checks cover what the sign-off
+command does not: the floorplan and scan targets, the reset fan-in of
+every SRAM pin, a scan shift through every chain, a four-state reset
+simulation, clock-tree insertion and skew, and grid current density.
