@@ -37,7 +37,7 @@ WRITABLE = {CTRL: 0x1, PHASE_SCALE: 0x3FF}
 READ_ONLY = (STATUS, DET_COUNT, SNAP_COUNT, OVERRUN_COUNT, OVERRUN_TAG, WORD_COUNT)
 
 
-# fixed-point helpers
+# fixed-point arithmetic
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1

@@ -760,7 +760,7 @@ module vaa_tb;
     end
   end
 
-  // program helpers
+  // program steps
 
   int          program_counter = PROGRAM_BASE;
 

@@ -59,7 +59,7 @@ var
   release_seq: seq_t;
   quiet: 0 .. PATIENCE;
 
--- helpers
+-- functions
 
 function bank_of(w: word_t): bank_t;
 begin
