@@ -10,3 +10,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_um2
 005-signoff-first-layout,uncommitted,sign-off whole,0.274,0.0,0.061,1,0,1403265
 006-macro-gap,uncommitted,routed and extracted,0.95,0.0,0.06,0,0,1403290
 007-signoff-final-layout,uncommitted,sign-off whole,0.339,0.0,0.064,0,0,1403290
+009-signoff-release,b183352,signed off (make signoff from a clean clone),0.339,0.0,0.064,0,0,1403290
