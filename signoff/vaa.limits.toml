@@ -1,10 +1,9 @@
 # Virtual-array assembler: the specification's sign-off limits.
-# The outline joins these at RTL freeze.
 
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 31,000 cells; a ceiling of twice that
+# planned 31,000 cells (about 35,500 at four lanes); a ceiling
 cells = 62000
 
 [limits]
@@ -66,11 +65,16 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# throughput at the planned lane count, and capacity per half
+# throughput, one snapshot per 256/L cycles at four lanes, and capacity per half
 [[goal]]
 figure = "bench_snapshot_interval_cycles"
-max = 128
+max = 64
 
 [[goal]]
 figure = "bench_drained_per_half"
 min = 24
+
+# outline fixed at RTL freeze: 54% utilization, 2:1, die 2,230.08 x 1,118.88 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 2495192
