@@ -11,8 +11,10 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 SYNTHESIS = gatesyn tools/synth.tcl
 
 # Layout stages: one OpenROAD Tcl script each, with the settings that only laypnr knows
+# The thread count is fixed for a run, so that a stage repeats exactly.
+FLOW_THREADS ?= 8
 LAYOUT_SETTINGS := tools/layout_settings.tcl
-LAYOUT = FLOW_TOOL_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads 8
+LAYOUT = FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
 # Equivalence of the placed netlist with the RTL
 # The reference is the RTL without scan_out, whose chains the RTL lacks, and the
