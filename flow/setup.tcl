@@ -4,7 +4,7 @@
 # The flow reads the views of the kit's OpenROAD platform, which sign-off reads too.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(FLOW_BUILD)
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 
 # Corners
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
