@@ -16,12 +16,12 @@ VIEW_DIR := $(BUILD)/views
 SIGNOFF_DIR := $(BUILD)/signoff/vaa
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/vaa_func.sdc constraints/vaa_common.sdc
-LAYOUT_SETUP = flow/setup.tcl $(LAYOUT_SETTINGS)
+LAYOUT_SETUP = flow/setup.tcl flow/wire_model.tcl $(LAYOUT_SETTINGS)
 PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts global_route route final views signoff equivalence pictures force
+.PHONY: synth floorplan place cts global_route route eco final views signoff equivalence pictures force
 
 synth: $(SYNTH_DIR)/vaa_top.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -29,7 +29,8 @@ place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_timing.txt
 equivalence: $(EQUIVALENCE_DIR)/passed
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
 
@@ -58,8 +59,20 @@ $(FLOW_DIR)/global_route.key: $(FLOW_DIR)/cts.odb force
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/global_route.odb force
 	$(call content_key,$(FLOW_DIR)/global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/route.tcl)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.odb force
-	$(call content_key,$(FLOW_DIR)/route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/final.tcl flow/report.tcl)
+$(FLOW_DIR)/route_extract.key: $(FLOW_DIR)/route.odb force
+	$(call content_key,$(FLOW_DIR)/route.def flow/extract.tcl)
+
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.spef force
+	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/eco.tcl flow/report.tcl)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.odb force
+	$(call content_key,$(FLOW_DIR)/eco.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/final.tcl)
+
+$(FLOW_DIR)/final_extract.key: $(FLOW_DIR)/final.def force
+	$(call content_key,$(FLOW_DIR)/final.def flow/extract.tcl)
+
+$(FLOW_DIR)/final_timing.key: $(FLOW_DIR)/final.spef force
+	$(call content_key,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/final_timing.tcl flow/report.tcl)
 
 $(FLOW_DIR)/gds.key: $(FLOW_DIR)/final.def force
 	$(call content_key,$(FLOW_DIR)/final.def flow/stream.py)
@@ -85,8 +98,21 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.key
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
+# Parasitics are extracted from the DEF in a session of their own
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_extract.key
+	EXTRACT_DEF=$(FLOW_DIR)/route.def EXTRACT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/route_extract.log
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final_extract.key
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/final_extract.log
+
+$(FLOW_DIR)/final_timing.txt: $(FLOW_DIR)/final_timing.key
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/final_timing.tcl 2>&1 | tee $(FLOW_DIR)/final_timing.log
 
 # The GDS is streamed from the DEF's folder, so that the DEF's vias resolve
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key

@@ -24,7 +24,7 @@ unset_case_analysis [get_ports scan_en]
 # Hold into the SRAMs needs a margin, because their slow-corner hold on address and data
 # is larger than at the fast corner.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::max_wire_length
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

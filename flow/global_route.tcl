@@ -22,7 +22,7 @@ write_stage_summary global_route_first
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $::max_wire_length
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_repaired.rpt

@@ -21,7 +21,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Timing-driven placement with the chains in place
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::max_wire_length
 detailed_placement
 check_placement -verbose
 read_sdc constraints/vaa_func.sdc

@@ -15,3 +15,4 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
 
 write_db $build/route.odb
+write_def $build/route.def

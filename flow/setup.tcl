@@ -42,8 +42,14 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 read_sdc constraints/vaa_func.sdc
 
-# Wire models of the kit
-source $platform/setRC.tcl
+# Wire model of the estimates
+source flow/wire_model.tcl
+
+# Slew and wire length plan
+# Signal transitions stay within 0.6 ns and no wire runs more than 500 um unbuffered,
+# as derived in the floorplan document. Repair reads both.
+set_max_transition 0.6 [current_design]
+set ::max_wire_length 500
 
 # Cells that repair may not use
 # Latches, clock gates, tri-state drivers and the bus keeper have no place in repair, and

@@ -1,0 +1,9 @@
+# Timing of the final block on its extracted parasitics, and the clock trees
+
+set ::clock_tree_built 1
+set input $::env(FLOW_BUILD)/final.odb
+source flow/setup.tcl
+source flow/report.tcl
+read_spef $build/final.spef
+write_stage_summary final
+report_clock_skew > $build/final_skew.rpt
