@@ -63,7 +63,7 @@ $(FLOW_DIR)/route_extract.key: $(FLOW_DIR)/route.odb force
 	$(call content_key,$(FLOW_DIR)/route.def flow/extract.tcl)
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.spef force
-	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/eco.tcl flow/report.tcl)
+	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_DIR)/route_fast.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/eco.tcl flow/report.tcl)
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.odb force
 	$(call content_key,$(FLOW_DIR)/eco.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/final.tcl)
@@ -72,7 +72,7 @@ $(FLOW_DIR)/final_extract.key: $(FLOW_DIR)/final.def force
 	$(call content_key,$(FLOW_DIR)/final.def flow/extract.tcl)
 
 $(FLOW_DIR)/final_timing.key: $(FLOW_DIR)/final.spef force
-	$(call content_key,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/final_timing.tcl flow/report.tcl)
+	$(call content_key,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_fast.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/final_timing.tcl flow/report.tcl)
 
 $(FLOW_DIR)/gds.key: $(FLOW_DIR)/final.def force
 	$(call content_key,$(FLOW_DIR)/final.def flow/stream.py)
@@ -100,7 +100,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 
 # Parasitics are extracted from the DEF in a session of their own
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_extract.key
-	EXTRACT_DEF=$(FLOW_DIR)/route.def EXTRACT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/route_extract.log
+	EXTRACT_DEF=$(FLOW_DIR)/route.def EXTRACT_SPEF=$@ EXTRACT_FAST_SPEF=$(FLOW_DIR)/route_fast.spef $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/route_extract.log
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
@@ -109,7 +109,7 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
 
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final_extract.key
-	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/final_extract.log
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$@ EXTRACT_FAST_SPEF=$(FLOW_DIR)/final_fast.spef $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/final_extract.log
 
 $(FLOW_DIR)/final_timing.txt: $(FLOW_DIR)/final_timing.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/final_timing.tcl 2>&1 | tee $(FLOW_DIR)/final_timing.log

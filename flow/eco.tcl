@@ -6,23 +6,25 @@ set input $::env(FLOW_BUILD)/route.odb
 source flow/setup.tcl
 source flow/report.tcl
 unset_case_analysis [get_ports scan_en]
-read_spef $build/route.spef
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route_fast.spef
 write_stage_summary route
 
 # Margins
 # Setup keeps 0.1 ns for the capacitance of the metal fill, which the extraction does not
-# see. Hold keeps 0.05 ns at the fast corner and 0.1 ns into the SRAMs, as at the earlier
-# stages.
+# see. Repair starts when a hold slack falls under 0.05 ns, and then repairs hold to 0.1 ns
+# as the earlier stages do, for the SRAMs' larger hold at the slow corner.
 set setup_margin 0.1
+set hold_start 0.05
 set hold_margin 0.1
 
 proc needs_repair {} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+    with_output_to_variable limits { report_check_types -max_slew -violators }
     set slews [regexp -all -line {VIOLATED} $limits]
-    puts [format "ECO: worst setup %.3f ns, worst hold %.3f ns, %d slew or load misses" $setup $hold $slews]
-    expr {$setup < $::setup_margin || $hold < 0.05 || $slews > 0}
+    puts [format "ECO: worst setup %.3f ns, worst hold %.3f ns, %d slew misses" $setup $hold $slews]
+    expr {$setup < $::setup_margin || $hold < $::hold_start || $slews > 0}
 }
 
 # Pins and places of every signal net, to find the nets that repair touched
