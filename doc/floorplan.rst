@@ -234,6 +234,52 @@ global routes at both corners, antenna diodes go in with a 30% margin on the rat
 and the rows are filled with plain fill cells before detailed routing. Decap cells are
 left out, because next to some cells they break the Metal1 rule M1.b.
 
+Slews and long wires
+--------------------
+
+The first routed block had its worst path on the staging write data, which run about
+1.4 mm from the east banks' read registers to the staging SRAM in the west column. A few
+small drivers carried those wires, with transitions near 1 ns, and there the flow's
+extraction and the sign-off's parted most. We now bound both the transition and the
+unbuffered length, and repair at placement, after the tree and on the global routes
+reads both bounds.
+
+At the slow corner a buffer's output transition grows by about 6.2 ns per pF for each
+unit of drive (``sg13g2_buf_1`` reaches 0.69 ns at 108 fF, ``sg13g2_buf_2`` at 216 fF).
+A routed signal wire here has about 0.16 fF and 0.44 ohm per um. We hold signal
+transitions to 0.6 ns, 7% of the ``clk_core`` period, which keeps every cell in the
+lower part of its delay tables, where a 12% error in the wire capacitance moves a stage
+by a few picoseconds only. At 0.6 ns a ``sg13g2_buf_1`` drives about 85 fF, which is
+500 um of wire with a few loads, so no wire runs more than 500 um unbuffered and a
+1.4 mm route gets at least two repeaters. The wire's own delay over 500 um (220 ohm,
+80 fF) is under 10 ps, so both bounds come from the drivers.
+
+Extraction and the wire model
+-----------------------------
+
+The routed layout is extracted in a session of its own, read afresh from its DEF, so
+that every layer and cut has the technology LEF's resistance. The kit's wire model for
+the estimates writes a tenth of the LEF's cut resistance into the database, and an
+extraction in the same session inherited it. The sign-off's extraction uses the same
+rule file and scales every capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, and ours does the same. The estimates at placement and global route use our own
+wire model, fitted to that extraction on this block: 0.44 ohm/um on Metal2 to Metal5,
+20 ohm a cut, and 0.155 to 0.165 fF/um, with the same corner scale. The kit's model
+gave Metal5, which carries a third of the signal wire here, half that capacitance. On
+run B the routed extraction agrees with the sign-off within 5 ps on the worst 200
+endpoints at both corners, and the two estimates within 0.1 ns (``runs/`` record 010).
+
+ECO stage
+---------
+
+``flow/eco.tcl`` takes the routed database with its extracted parasitics. When the
+setup slack is under 0.1 ns, a hold slack under 0.05 ns or a transition over the
+bound, it repairs timing to a setup margin of 0.1 ns and a hold margin of 0.1 ns,
+legalizes, routes again only the nets whose pins or cells changed, and writes the
+database for the final stage, which extracts it again and reports. The 0.1 ns of setup
+margin covers the metal fill, which the extraction does not see. When nothing
+violates, the database passes through unchanged.
+
 Power grid
 ----------
 

@@ -11,3 +11,7 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_um2
 006-macro-gap,uncommitted,routed and extracted,0.95,0.0,0.06,0,0,1403290
 007-signoff-final-layout,uncommitted,sign-off whole,0.339,0.0,0.064,0,0,1403290
 009-signoff-release,b183352,signed off (make signoff from a clean clone),0.339,0.0,0.064,0,0,1403290
+010-correlation run A,f6d7429,routed with ECO and extracted,0.52,0.0,0.13,,0,1433808
+010-correlation run A sign-off slack and electrical,f6d7429,sign-off quick,0.525,0.0,0.092,,0,1433808
+010-correlation run B,aace137,routed with ECO and extracted,0.97,0.0,0.12,0,0,1442596
+010-correlation run B sign-off slack and electrical,aace137,sign-off quick,0.971,0.0,0.119,0,0,1442596
