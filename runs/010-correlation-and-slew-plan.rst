@@ -157,3 +157,12 @@ Worst paths of run B by unit
 All 20 worst endpoints of ``clk_core`` are the read registers of bank 1. Every unit
 closes with more than 0.9 ns, so no pipeline stage and no move of the staging SRAM or
 the gather is called for.
+
+ECO stage
+---------
+
+In run B the routed block had a worst hold slack of +0.032 ns at the fast corner, so
+the ECO stage repaired it: 1,573 nets were routed again with no router violation, and
+the final hold slack is +0.12 ns. Fed its own output as a routed database, the stage
+read +0.973 ns setup and +0.124 ns hold with no slew miss, wrote "nothing violates",
+and its DEF was byte for byte the one it read.
