@@ -285,8 +285,9 @@ Power grid
 
 The standard cells draw from Metal1 rails along the rows, 0.44 um wide, which join
 TopMetal1 straps through via stacks wherever they cross. The TopMetal1 straps run north
-to south, 2.2 um wide, one VDD and one VSS strap every 75.6 um (59 straps), and they are
-the block's supply pins. TopMetal2 is left to the top level. Metal5 carries no strap
+to south, 2.2 um wide, one VDD and one VSS strap every 75.6 um (59 straps). The block's
+supply pins lie on them where the chip's TopMetal2 straps cross (see Supply pins below).
+TopMetal2 is left to the top level. Metal5 carries no strap
 over the standard cells, because it is the only layer that signals can use across a
 macro.
 
@@ -315,6 +316,103 @@ mirrored macro they are measured from the same edge, which then lies to the nort
      - 55
      - 21, 42
 
+Supply pins
+-----------
+
+The chip feeds the block from its own TopMetal2 straps, which run east to west across
+the block and meet our TopMetal1 straps only where they cross. The block's supply pins
+are therefore the TopMetal1 areas under those crossings, 2.2 x 10 um each, and the
+straps between them stay plain wires. ``flow/pdn.tcl`` builds the straps with pdngen,
+finds them in the database and replaces their full-length pins with one pin area for
+each crossing with a TopMetal2 strap of the same net.
+
+We take a third of the 3% static budget for the block, 12 mV at the typical 1.2 V and
+10.8 mV at the slow 1.08 V, and leave two thirds to the chip. The drops of the two levels
+add, and the chip's path through pads, package and a grid several millimetres across
+carries the current of every block, so it needs the larger share.
+
+On the workload the block draws 15.65 mA per rail at the typical corner and 14.48 mA at
+the slow one. The slow corner draws less because its lower supply cuts the switching
+power and leakage is small, so the typical current sets the sizes below. Over 29 VDD and
+30 VSS straps that is 0.54 mA a strap on average and 0.72 mA on the worst one (run
+``009``).
+
+A TopMetal1 strap has 0.021 ohm/sq over 2.2 um, or 9.5 mohm per um. With crossings of
+one net every 200 um, the worst strap's load of 0.65 uA per um drops r j P^2 / 8 =
+0.03 mV halfway between two crossings. Even if the strap's whole 0.72 mA were drawn at
+the middle of one span, the drop would be r I P / 4 = 0.34 mV. The ends beyond the
+outer crossings are at most 152 um long and drop 0.07 mV. The straps would carry a far
+coarser grid, so the pitch is one that a chip grid uses anyway. At 200 um for each net,
+with VDD and VSS 100 um apart, every strap has five or six crossings of its net, and
+the loss of one costs little.
+
+Each crossing takes a single column of TopVia2 cuts, because the 2.2 um strap less the
+0.5 um enclosure on each side leaves room for one 0.9 um cut. A 10 um TopMetal2 strap
+holds (10 - 1.0 + 1.06) / 1.96 = 5 cuts along it. The worst crossing delivers 0.23 mA
+and the technology LEF allows 10 mA per TopVia2 cut, so one cut would do. Five give
+redundancy and 0.44 ohm, which adds 0.1 mV. The width is well above the TopMetal2
+minimum of 2.0 um (TM2.a). Because it is over 5 um, a parallel TopMetal2 line must keep
+5 um away (TM2.bR), and a VDD and a VSS strap are 90 um apart. The strap centres lie on
+the block's TopMetal2 tracks (offset 2 um, pitch 4 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal2 centres, y from the block's origin (um)
+     - width (um)
+     - pitch (um)
+     - pin areas
+   * - VDD
+     - 58, 258, 458, 658, 858, 1,058
+     - 10
+     - 200
+     - 174, six on each of 29 straps
+   * - VSS
+     - 158, 358, 558, 758, 958
+     - 10
+     - 200
+     - 150, five on each of 30 straps
+
+The estimate adds up to about 1.1 mV (0.6 mV in the rails and via stacks as measured
+with the straps fed whole, 0.34 mV along the straps and 0.1 mV in the cuts), under a
+tenth of the block's share. The sign-off's IR check feeds the pin areas directly, so
+the cuts come on top of its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rail
+     - current (mA)
+     - drop, straps fed whole
+     - drop, fed at the crossings
+   * - typical
+     - VDD
+     - 15.65
+     - 0.608 mV (0.051%)
+     - 0.643 mV (0.054%)
+   * - typical
+     - VSS
+     - 15.65
+     - 0.625 mV (0.052%)
+     - 0.676 mV (0.056%)
+   * - slow
+     - VDD
+     - 14.48
+     - 0.570 mV (0.053%)
+     - 0.584 mV (0.054%)
+   * - slow
+     - VSS
+     - 14.48
+     - 0.585 mV (0.054%)
+     - 0.633 mV (0.059%)
+
+The typical drop with whole straps is from run ``009``. The other figures are from the
+sign-off's power and IR checks at each corner, run on the layout before and after the
+change (run ``011``). Fed at the crossings, the worst grid segment stays the Metal1 rail
+at 9.8% of its DC limit, and no TopMetal1 segment carries more than 0.4% of its limit.
+
 IR drop and current
 -------------------
 
@@ -322,7 +420,7 @@ The specification allows a static drop of 3% per rail, 36 mV at the typical 1.2 
 the top level's grid takes its share of that before our TopMetal1 pins. A vectorless
 estimate of the first placed block (two lanes) at the slow corner gave 76 mW before the
 clock tree (10 mW of it in the SRAMs), so we plan for about 100 mW, or 85 mA. Since the
-TopMetal1 straps are the pins, our own drop lies in the rails and via stacks. A rail
+pins lie on every TopMetal1 strap, our own drop lies mostly in the rails and via stacks. A rail
 carries at most about 0.3 uA per um and has 0.31 ohm per um, so over the 75.6 um between
 two straps of its net it drops less than 0.1 mV, and the via stack that feeds it about
 0.2 mV. The block's own drop is therefore well under 1 mV, about 0.1%, which leaves
@@ -330,5 +428,5 @@ nearly all of the budget to the top level. The same figures keep every segment f
 the LEF's DC current limits (1 mA per um on Metal1, 2 on Metal5, 15 on TopMetal1).
 Sign-off measures the drop on the routed layout with the workload's activity, and these
 estimates do not replace it. On the routed block with four lanes it measured 18.8 mW for
-the workload at the typical corner and a static drop of 0.05% (about 0.6 mV), with the
-supplies fed over the TopMetal1 pins.
+the workload at the typical corner and a static drop of 0.05% (about 0.6 mV) with the
+straps fed whole, and 0.056% fed at the crossings (Supply pins above).
