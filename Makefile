@@ -163,7 +163,7 @@ $(VIEW_DIR)/vaa_top_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/vaa_func_view.sdc f
 # The whole sign-off, then the project's own checks; every part runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-reset-fanin check-scan check-xprop check-clock-tree \
+OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
               check-grid-current check-selftest
 
 signoff:

@@ -19,11 +19,14 @@ FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl rt
     --settings $(wildcard flow/*.tcl) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
 RESET_FANIN_CHECK = timeout 600 $(CHECK_PYTHON) checks/reset_fanin_check.py \
     --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
+READY_FANOUT_CHECK = timeout 600 $(CHECK_PYTHON) checks/ready_fanout_check.py \
+    --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
 GRID_CURRENT_CHECK = timeout 600 $(CHECK_PYTHON) checks/grid_current_check.py \
     --lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
 
-.PHONY: check-floorplan check-reset-fanin check-grid-current check-clock-tree check-selftest \
-        selftest-floorplan selftest-reset-fanin selftest-grid-current selftest-clock-tree
+.PHONY: check-floorplan check-reset-fanin check-ready-fanout check-grid-current check-clock-tree \
+        check-selftest selftest-floorplan selftest-reset-fanin selftest-ready-fanout \
+        selftest-grid-current selftest-clock-tree
 
 check-floorplan:
 	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) --pins flow/vaa.pins
@@ -31,6 +34,11 @@ check-floorplan:
 check-reset-fanin:
 	@failed=0; for netlist in $(CHECK_NETLISTS); do \
 	  $(RESET_FANIN_CHECK) --netlist $$netlist || failed=1; \
+	done; exit $$failed
+
+check-ready-fanout:
+	@failed=0; for netlist in $(CHECK_NETLISTS); do \
+	  $(READY_FANOUT_CHECK) --netlist $$netlist || failed=1; \
 	done; exit $$failed
 
 check-grid-current:
@@ -63,7 +71,8 @@ define expect_failure
 	fi
 endef
 
-check-selftest: selftest-floorplan selftest-reset-fanin selftest-grid-current selftest-clock-tree \
+check-selftest: selftest-floorplan selftest-reset-fanin selftest-ready-fanout selftest-grid-current \
+                selftest-clock-tree \
                 selftest-scan selftest-xprop
 	@echo "selftest: every check failed on its bad input"
 
@@ -75,6 +84,11 @@ selftest-reset-fanin:
 	$(CHECK_PYTHON) checks/make_bad_inputs.py reset build/synth/vaa_top.v \
 	  $(SELFTEST_DIR)/vaa_top_port_reset.v $(CHECK_LIBERTY) $(CHECK_SRAM_LEF)
 	$(call expect_failure,reset_fanin,$(RESET_FANIN_CHECK) --netlist $(SELFTEST_DIR)/vaa_top_port_reset.v,RESET_B from rst_core_n$$)
+
+selftest-ready-fanout:
+	@mkdir -p $(SELFTEST_DIR)
+	$(CHECK_PYTHON) checks/make_bad_inputs.py ready build/synth/vaa_top.v $(SELFTEST_DIR)/vaa_top_raw_stall.v
+	$(call expect_failure,ready_fanout,$(READY_FANOUT_CHECK) --netlist $(SELFTEST_DIR)/vaa_top_raw_stall.v,snap_tready reaches [0-9]* other endpoints)
 
 selftest-grid-current:
 	$(call expect_failure,grid_current,$(GRID_CURRENT_CHECK) --def tests/cases/grid/grid.def tests/cases/grid/VDD.current.csv,FAIL  Metal1 .*1 over the limit)

@@ -43,6 +43,29 @@ def reset_from_port(netlist, output, liberty, lefs):
     print(f"{flop}, which drives {macro}/A_ADDR, is now reset from rst_core_n")
 
 
+def stall_from_port(netlist, output):
+    """The output stage's stall register bypassed, so its loads see the raw refusal"""
+    text = design.read_text(netlist)
+    flop = re.escape("u_pipe.u_out_stage.stall")
+    statement = re.search(r"\b\w+\s+\\" + flop + r"\S*\s*\([^;]*;", text)
+    if statement is None:
+        raise design.CheckError(f"{netlist} has no stall register in the output stage")
+    data = re.search(r"\.D\(([^()]*)\)", statement.group(0))
+    state = re.search(r"\.Q\(([^()]*)\)", statement.group(0))
+    if data is None or state is None:
+        raise design.CheckError("cannot find the stall register's D and Q")
+    raw, registered = data.group(1).strip(), state.group(1).strip()
+    if raw.startswith("\\"):
+        raw += " "
+    body = text[:statement.start()] + text[statement.end():]
+    pattern = re.compile(r"(\.\w+\()\s*" + re.escape(registered) + r"\s*(\))")
+    body, count = pattern.subn(lambda match: match.group(1) + raw + match.group(2), body)
+    if count == 0:
+        raise design.CheckError(f"the stall register's output {registered} has no load")
+    Path(output).write_text(body)
+    print(f"removed the stall register, {count} loads of {registered} now take {raw}")
+
+
 def count_without_reset(rtl, output):
     """The output stage's beat count left without its reset"""
     shutil.rmtree(output, ignore_errors=True)
@@ -61,11 +84,13 @@ if __name__ == "__main__":
             swap_scan_inputs(*sys.argv[2:4])
         elif sys.argv[1] == "reset":
             reset_from_port(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+        elif sys.argv[1] == "ready":
+            stall_from_port(*sys.argv[2:4])
         elif sys.argv[1] == "rtl":
             count_without_reset(*sys.argv[2:4])
         else:
             raise design.CheckError(f"no fault named {sys.argv[1]}")
     except (design.CheckError, IndexError, TypeError, StopIteration) as error:
         print(f"bad inputs: {error}")
-        print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | rtl RTL_DIR OUT_DIR")
+        print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | ready NETLIST OUT | rtl RTL_DIR OUT_DIR")
         sys.exit(1)

@@ -93,3 +93,73 @@ reason = "read data and error held by the core while the acknowledge is up and t
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32-bit words, so APB's byte offset within a word is ignored"
+
+# Faults of the block, each caught by the testbench or by one of our own checks
+[[fault]]
+patch = "tests/faults/coef_write_while_running.patch"
+fails = "bench:run/test=coef,seed=1"
+
+[[fault]]
+patch = "tests/faults/overrun_stamp_at_acceptance.patch"
+fails = "bench:run/test=overrun,seed=1"
+
+[[fault]]
+patch = "tests/faults/single_stage_reset_sync.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/ready_without_port_reset.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/presented_slot_without_taken.patch"
+fails = "bench:run/test=backpressure,seed=1"
+
+[[fault]]
+name = "tlast_without_reset"
+patch = "tests/faults/tlast_without_reset.patch"
+command = "make check-xprop"
+says = "XPROP FAIL snap_tlast is unknown"
+
+[[fault]]
+name = "bank_port_reset"
+patch = "tests/faults/bank_port_reset.patch"
+build = "make synth"
+command = "make check-reset-fanin CHECK_NETLISTS=build/synth/vaa_top.v"
+says = "RESET_B from rst_core_n"
+
+# The architecture fixes the stall one cycle after the registered TREADY. A stall taken
+# from the raw port keeps every beat and its order, so no run of the testbench sees it,
+# and the fan-out check of the synthesized netlist catches it.
+[[fault]]
+name = "stall_from_raw_ready"
+patch = "tests/faults/stall_from_raw_ready.patch"
+build = "make synth"
+command = "make check-ready-fanout CHECK_NETLISTS=build/synth/vaa_top.v"
+says = "ready fan-out check FAILED"
+
+# The layout is placed again from the changed pin file, so that the layout and the pin
+# file agree and only the port order can show the swap.
+[[fault]]
+name = "swapped_south_pins"
+patch = "tests/faults/swapped_south_pins.patch"
+build = "make place"
+needs = ["build/flow/placed.def"]
+command = "make check-floorplan"
+says = "the south pins leave the port list's order"
+
+[[fault]]
+name = "signal_routing_on_top_metal"
+patch = "tests/faults/signal_routing_on_top_metal.patch"
+needs = ["build/flow/placed.def"]
+command = "make check-floorplan"
+says = "the flow routes signals on Metal2-TopMetal1"
+
+# A flop with its scan input left open already stops placement, so the dropped flop
+# keeps its scan input and the chain goes on from the flop before it.
+[[fault]]
+name = "scan_flop_dropped"
+patch = "tests/faults/scan_flop_dropped.patch"
+build = "make place"
+command = "make check-scan"
+says = "forks or stops"

@@ -28,6 +28,7 @@ step equivalence make equivalence
 step early signoff run signoff/vaa.toml --early build/flow/placed.def --out build/signoff/ci-early
 step floorplan make check-floorplan
 step reset-fanin make check-reset-fanin
+step ready-fanout make check-ready-fanout
 step check-selftest make check-selftest
 
 if ((failed)); then
