@@ -119,56 +119,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
 	cd $(FLOW_DIR) && $(PYTHON_EXE) $(CURDIR)/flow/stream.py final.def final.gds 2>&1 | tee stream.log
 
 # Hand-off views
-VIEWS := vaa_top.gds vaa_top.lef vaa_top_slow.lib vaa_top_fast.lib vaa_top.v vaa_top.spef \
-    vaa_func.sdc vaa_shift.sdc vaa_common.sdc vaa.pins
-views: $(addprefix $(VIEW_DIR)/,$(VIEWS))
-
-$(VIEW_DIR)/vaa_top.gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(VIEW_DIR)/vaa_top.v: $(FLOW_DIR)/final.def
-	@mkdir -p $(dir $@)
-	cp $(FLOW_DIR)/final.v $@
-
-$(VIEW_DIR)/vaa_top.spef: $(FLOW_DIR)/final.def
-	@mkdir -p $(dir $@)
-	cp $(FLOW_DIR)/final.spef $@
-
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(VIEW_DIR)/vaa.pins: flow/vaa.pins
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(VIEW_DIR)/vaa_top.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
-	@mkdir -p $(dir $@)
-	FLOW_BUILD=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(VIEW_DIR)/lef.log
-
-# The timing views read the functional constraints without their driving cells, which
-# would count into every arc of the model.
-$(VIEW_DIR)/vaa_func_view.sdc: $(FUNC_SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' constraints/vaa_common.sdc > $(VIEW_DIR)/vaa_common_view.sdc
-	sed 's|constraints/vaa_common.sdc|$(VIEW_DIR)/vaa_common_view.sdc|' constraints/vaa_func.sdc > $@
-
-$(VIEW_DIR)/vaa_top_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/vaa_func_view.sdc flow/timing_view.tcl
-	FLOW_BUILD=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
-	    $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(VIEW_DIR)/lib_$*.log
-	test -s $@
+include flow/views.mk
 
 # Sign-off of the routed block, from a clean build
 # The whole sign-off, then the project's own checks; every part runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
-              check-grid-current check-selftest
+              check-grid-current check-views check-selftest selftest-views
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
-	$(MAKE) final
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR)
+	$(MAKE) final views
 	status=0; \
 	signoff run signoff/vaa.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

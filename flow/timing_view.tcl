@@ -6,20 +6,22 @@ set corner $::env(VIEW_CORNER)
 set build $::env(FLOW_BUILD)
 set views $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 
+# The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
 set libraries {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
+          RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C
+          RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
 }
 foreach library [dict get $libraries $corner] {
     read_liberty $platform/lib/$library.lib
 }
 read_db $build/final.odb
+read_spef $build/[dict get {slow final.spef fast final_fast.spef} $corner]
 
-# The view's SDC has no driving cells, which would count into every arc
-set ::clock_tree_built 1
+# The hand-off SDC without its driving cells, which would count into every arc
 read_sdc $views/vaa_func_view.sdc
-read_spef $build/final.spef
 
-write_timing_model -library_name vaa_top_$corner $views/vaa_top_$corner.lib
+write_timing_model -library_name vaa_top_$corner $::env(VIEW_OUTPUT)

@@ -163,3 +163,28 @@ patch = "tests/faults/scan_flop_dropped.patch"
 build = "make place"
 command = "make check-scan"
 says = "forks or stops"
+
+# Hand-off views as committed, against those that 'make views' builds
+[[rebuilt]]
+committed = "views/vaa_top.lef"
+built = "build/views/vaa_top.lef"
+
+[[rebuilt]]
+committed = "views/vaa_top_slow.lib"
+built = "build/views/vaa_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/vaa_top_fast.lib"
+built = "build/views/vaa_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/vaa_func.sdc"
+built = "build/views/vaa_func.sdc"
+
+[[rebuilt]]
+committed = "views/vaa_shift.sdc"
+built = "build/views/vaa_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vaa.pins"
+built = "build/views/vaa.pins"

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# Copies of the hand-off views with one planted fault, for the view checks' self-test
+
+import re
+import sys
+from pathlib import Path
+
+
+class BadInputError(Exception):
+    pass
+
+
+def faster_input(sdc, output):
+    """The cube write stream's late input delay 0.2 ns earlier than resolved"""
+    text = Path(sdc).read_text()
+    found = re.search(r"^set_input_delay -clock clk_core -max ([\d.]+) \[get_ports \{cw_valid ", text, re.M)
+    if not found:
+        raise BadInputError(f"{sdc} has no late input delay of the cube write stream")
+    changed = f"{float(found.group(1)) - 0.2:.3f}"
+    Path(output).write_text(text[:found.start(1)] + changed + text[found.end(1):])
+    print(f"cube write stream: -max {found.group(1)} became {changed}")
+
+
+def buried_pin(lef, output, pin):
+    """The pin's shape moved 10 um into the block, under its obstructions"""
+    text = Path(lef).read_text()
+    block = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.S | re.M)
+    if not block:
+        raise BadInputError(f"{lef} has no pin {pin}")
+    rects = list(re.finditer(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", block.group(0)))
+    if len(rects) != 1:
+        raise BadInputError(f"{pin} has {len(rects)} shapes, not one")
+    x0, y0, x1, y1 = map(float, rects[0].groups())
+    if y0 <= x0:
+        y0, y1 = y0 + 10, y1 + 10
+    else:
+        x0, x1 = x0 + 10, x1 + 10
+    moved = block.group(0).replace(rects[0].group(0), f"RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;")
+    Path(output).write_text(text[:block.start()] + moved + text[block.end():])
+    print(f"{pin}: moved from ({rects[0].group(1)}, {rects[0].group(2)}) to ({x0:g}, {y0:g})")
+
+
+def dropped_arc(liberty, output, pin):
+    """The pin's setup arc taken out of the Liberty view"""
+    text = Path(liberty).read_text()
+    block = re.search(rf'^    pin\("{re.escape(pin)}"\) \{{\n.*?^    \}}\n', text, re.S | re.M)
+    if not block:
+        raise BadInputError(f"{liberty} has no pin {pin}")
+    body = block.group(0)
+    for timing in re.finditer(r"^      timing\(\) \{\n.*?^      \}\n", body, re.S | re.M):
+        if "timing_type : setup_rising;" in timing.group(0):
+            body = body[:timing.start()] + body[timing.end():]
+            Path(output).write_text(text[:block.start()] + body + text[block.end():])
+            print(f"{pin}: setup arc taken out")
+            return
+    raise BadInputError(f"{pin} has no setup arc in {liberty}")
+
+
+if __name__ == "__main__":
+    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc}
+    try:
+        faults[sys.argv[1]](*sys.argv[2:])
+    except (BadInputError, OSError, KeyError, IndexError, TypeError) as error:
+        print(f"bad inputs: {error}")
+        print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | liberty LIB OUT PIN")
+        sys.exit(1)
