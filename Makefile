@@ -30,7 +30,7 @@ cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_timing.txt
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final_filled.gds $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_timing.txt
 equivalence: $(EQUIVALENCE_DIR)/passed
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
 
@@ -57,13 +57,13 @@ $(FLOW_DIR)/global_route.key: $(FLOW_DIR)/cts.odb force
 	$(call content_key,$(FLOW_DIR)/cts.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/global_route.tcl flow/report.tcl)
 
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/global_route.odb force
-	$(call content_key,$(FLOW_DIR)/global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/route.tcl)
+	$(call content_key,$(FLOW_DIR)/global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/route.tcl flow/fill_cells.tcl)
 
 $(FLOW_DIR)/route_extract.key: $(FLOW_DIR)/route.odb force
 	$(call content_key,$(FLOW_DIR)/route.def flow/extract.tcl)
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.spef force
-	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_DIR)/route_fast.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/eco.tcl flow/report.tcl)
+	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_DIR)/route_fast.spef $(FUNC_SDC) $(LAYOUT_SETUP) flow/eco.tcl flow/fill_cells.tcl flow/report.tcl)
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.odb force
 	$(call content_key,$(FLOW_DIR)/eco.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/final.tcl)
@@ -76,6 +76,9 @@ $(FLOW_DIR)/final_timing.key: $(FLOW_DIR)/final.spef force
 
 $(FLOW_DIR)/gds.key: $(FLOW_DIR)/final.def force
 	$(call content_key,$(FLOW_DIR)/final.def flow/stream.py)
+
+$(FLOW_DIR)/fill.key: $(FLOW_DIR)/final.gds force
+	$(call content_key,$(FLOW_DIR)/final.gds flow/fill.py)
 
 # Stages
 $(SYNTH_DIR)/vaa_top.v: $(SYNTH_DIR)/inputs.key
@@ -117,6 +120,10 @@ $(FLOW_DIR)/final_timing.txt: $(FLOW_DIR)/final_timing.key
 # The GDS is streamed from the DEF's folder, so that the DEF's vias resolve
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
 	cd $(FLOW_DIR) && $(PYTHON_EXE) $(CURDIR)/flow/stream.py final.def final.gds 2>&1 | tee stream.log
+
+# Metal and Activ fill go into the GDS alone, so that the database stays as routed
+$(FLOW_DIR)/final_filled.gds: $(FLOW_DIR)/fill.key
+	FILL_THREADS=$(FLOW_THREADS) $(PYTHON_EXE) flow/fill.py $(FLOW_DIR)/final.gds $@ 2>&1 | tee $(FLOW_DIR)/fill.log
 
 # Hand-off views
 include flow/views.mk

@@ -273,12 +273,116 @@ ECO stage
 ---------
 
 ``flow/eco.tcl`` takes the routed database with its extracted parasitics. When the
-setup slack is under 0.1 ns, a hold slack under 0.05 ns or a transition over the
-bound, it repairs timing to a setup margin of 0.1 ns and a hold margin of 0.1 ns,
-legalizes, routes again only the nets whose pins or cells changed, and writes the
-database for the final stage, which extracts it again and reports. The 0.1 ns of setup
-margin covers the metal fill, which the extraction does not see. When nothing
-violates, the database passes through unchanged.
+setup slack is under 0.25 ns, a hold slack under 0.05 ns or a transition over the
+bound, it repairs timing to a setup margin of 0.25 ns and a hold margin of 0.1 ns,
+legalizes, puts the fill and decap cells back, routes again only the nets whose pins or
+cells changed, and writes the database for the final stage, which extracts it again and
+reports. The 0.25 ns of setup margin covers the metal fill, which the extraction does
+not see (Fill and density below). When nothing violates, the database passes through
+unchanged.
+
+Fill and density
+----------------
+
+The chip's fill cannot enter the block on the layers that the abstract blocks, so the
+block meets the kit's density rules on its own area. After ``flow/stream.py`` has written
+``final.gds``, ``flow/fill.py`` adds the fill and writes ``final_filled.gds``, which the
+sign-off checks and the chip merges. The fill exists only in the GDS, so the database, the
+DEF and the extracted parasitics stay as routed. The fill shapes lie in the top cell, on
+the kit's fill datatype (22) of Activ, Metal1 to Metal5 and TopMetal1, on the 5 nm grid.
+
+KLayout's fill engine places the fill in tiles of 100 um. In each tile it tries the
+largest box first and fills what is left with smaller ones. Metal fill boxes run from
+5 x 5 um down to 1.2 x 5 um and stand 0.42 um apart. TopMetal1 fill runs from 10 x 10 um
+down to 5 x 5 um, 3 um apart and 3 um from the straps. The kit allows metal fill 0.42 um
+from drawn metal, but we keep it 1 um from Metal1 and Metal4 and 0.6 um from Metal2,
+Metal3 and Metal5 to hold down the capacitance on signal wires. At 1 um, Metal2 and
+Metal5 reach only 33.7% and 33.3% of global density, which is why those layers use
+0.6 um. Fill keeps 2 um away from the SRAMs, whose own layout sets the density inside
+them, and 1 um from the die edge (3 um on TopMetal1). Activ fill goes only where there is
+no cell, 1.1 um from every cell outline and 1 um from the SRAMs. GatPoly needs no fill.
+
+The rows alone held too little Activ: with plain fill cells in every gap and Activ fill
+around them, Activ stood at 34.58% against the global minimum of 35% (AFil.g), and no
+Activ fill may go over a cell. The route stage therefore puts a decap cell in place of
+every 8-site fill cell that has fill on both sides, with a 1-site fill cell after it
+(``flow/fill_cells.tcl``). A decap cell carries 6.4 um2 of Activ against 5.3 um2 in the
+fill it replaces, and it decouples the supply. It never stands next to logic, where some
+decap cells break the Metal1 spacing rule M1.b. About 45,000 decap cells go in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global limit (%)
+     - global, no fill (%)
+     - global, filled (%)
+     - worst 800 um window, filled (%)
+   * - Activ
+     - 35 to 55
+     - 33.78
+     - 37.45
+     - 36.64
+   * - GatPoly
+     - at least 15
+     - 24.45
+     - 24.29
+     -
+   * - Metal1
+     - 35 to 60
+     - 27.31
+     - 36.26
+     - 34.96
+   * - Metal2
+     - 35 to 60
+     - 16.01
+     - 37.97
+     - 30.96
+   * - Metal3
+     - 35 to 60
+     - 18.91
+     - 38.13
+     - 30.67
+   * - Metal4
+     - 35 to 60
+     - 18.90
+     - 43.17
+     - 33.42
+   * - Metal5
+     - 35 to 60
+     - 11.74
+     - 37.26
+     - 26.72
+   * - TopMetal1
+     - 25 to 70
+     - 5.78
+     - 32.14
+     -
+   * - TopMetal2
+     - 25 to 70
+     - 0.00
+     - 0.00
+     -
+
+The window limits are 25% to 65% for Activ and 25% to 75% for the metals. The Activ,
+GatPoly and Metal1 figures of the filled block are from run 012 with its decap cells; the
+other metals are from the same fill on the layout of run 011, measured on the kit's own
+windows. TopMetal2 stays empty. It belongs to the top level: the abstract leaves it open,
+the chip's supply straps cross the block on it, and the chip's own TopMetal2 fill covers
+the block's area on the merged layout. The kit's global TopMetal2 rule (TM2.c, 25%)
+therefore fails on the block alone and stands in the pending list with that reason.
+
+Sign-off times the routed database, so its timing never sees the capacitance that the
+fill adds to signal wires. The kit's OpenRCX pattern table gives the size of the effect.
+A Metal2 wire over Metal1 with no neighbour has 0.059 fF/um, and with fill 0.6 um away on
+both sides it has 0.074 fF/um (+25%). The worst case on Metal2, Metal3 and Metal5 is
++0.028 to +0.031 fF/um, and on Metal4 at 1 um it is +0.014 fF/um. Fill directly above a
+wire adds up to 0.029 fF/um. Added net by net wherever fill lies beside, above or below a
+wire, with the fill taken as grounded, this raises the wire capacitance by 6.0% over the
+block and by 2.9% for the median net, and by 10% to 30% on nets of 1.3 to 1.8 mm that
+cross open areas. On the layout of run 009, whose worst path had such wires, the worst
+setup slack fell by 0.23 ns. The ECO stage therefore keeps a setup margin of 0.25 ns, and
+the routed block's worst setup slack (+0.97 ns) is well above it.
 
 Power grid
 ----------

@@ -11,10 +11,10 @@ read_spef -corner fast $build/route_fast.spef
 write_stage_summary route
 
 # Margins
-# Setup keeps 0.1 ns for the capacitance of the metal fill, which the extraction does not
-# see. Repair starts when a hold slack falls under 0.05 ns, and then repairs hold to 0.1 ns
+# Setup keeps 0.25 ns for the capacitance of the metal fill, which goes into the GDS alone,
+# so the extraction does not see it (estimated in the floorplan document, Fill and density). Repair starts when a hold slack falls under 0.05 ns, and then repairs hold to 0.1 ns
 # as the earlier stages do, for the SRAMs' larger hold at the slow corner.
-set setup_margin 0.1
+set setup_margin 0.25
 set hold_start 0.05
 set hold_margin 0.1
 
@@ -72,7 +72,8 @@ dict for {name pins} $after {
 puts "ECO: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+source flow/fill_cells.tcl
+place_fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1

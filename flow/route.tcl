@@ -5,8 +5,8 @@ set input $::env(FLOW_BUILD)/global_route.odb
 source flow/setup.tcl
 
 # Fill before detailed routing
-# Decap cells break the Metal1 rule M1.b next to some cells, so only plain fill goes in.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+source flow/fill_cells.tcl
+place_fill_cells
 global_connect
 check_placement -verbose
 

@@ -13,7 +13,7 @@ views: $(addprefix $(VIEW_DIR)/,$(VIEWS))
 update-views: views
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
 
-$(VIEW_DIR)/vaa_top.gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/vaa_top.gds: $(FLOW_DIR)/final_filled.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 

@@ -6,7 +6,10 @@ patience = 3
 [files]
 synth = "build/synth/vaa_top.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/final_filled.gds"
+
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -44,50 +44,50 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
-# clk_core: mean arrival at the port registers 1.629 ns slow, 0.711 ns fast
-# -max at the slow corner from g_bank[0].u_bank.data_q[9]$_DFF_P_/CLK, early 1.547 ns, late 1.710 ns
-# -min at the fast corner from u_pipe.u_sample_buffer.g_bank[0].g_entry[12].value[21]$_DFF_P_/CLK, early 0.676 ns, late 0.747 ns
+# clk_core: mean arrival at the port registers 1.632 ns slow, 0.712 ns fast
+# -max at the slow corner from u_pipe.u_coef_store.skid_tail[48]$_DFF_P_/CLK, early 1.550 ns, late 1.713 ns
+# -min at the fast corner from u_pipe.u_rotator.sine[8]$_DFFE_PP_/CLK, early 0.677 ns, late 0.748 ns
 
 # Cube write stream
-set_input_delay -clock clk_core -max 5.111 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
-set_input_delay -clock clk_core -min 0.675 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -max 5.114 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -min 0.676 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
 
 # Detection port
-set_input_delay -clock clk_core -max 5.511 [get_ports {det_valid det_data[*]}]
-set_input_delay -clock clk_core -min 0.675 [get_ports {det_valid det_data[*]}]
-set_output_delay -clock clk_core -max 2.253 [get_ports det_ready]
-set_output_delay -clock clk_core -min -0.747 [get_ports det_ready]
+set_input_delay -clock clk_core -max 5.514 [get_ports {det_valid det_data[*]}]
+set_input_delay -clock clk_core -min 0.676 [get_ports {det_valid det_data[*]}]
+set_output_delay -clock clk_core -max 2.250 [get_ports det_ready]
+set_output_delay -clock clk_core -min -0.748 [get_ports det_ready]
 
 # Snapshot stream
-set_input_delay -clock clk_core -max 5.511 [get_ports snap_tready]
-set_input_delay -clock clk_core -min 0.675 [get_ports snap_tready]
-set_output_delay -clock clk_core -max 1.853 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
-set_output_delay -clock clk_core -min -0.747 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_input_delay -clock clk_core -max 5.514 [get_ports snap_tready]
+set_input_delay -clock clk_core -min 0.676 [get_ports snap_tready]
+set_output_delay -clock clk_core -max 1.850 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_output_delay -clock clk_core -min -0.748 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
-# pclk: mean arrival at the port registers 0.833 ns slow, 0.341 ns fast
-# -max at the slow corner from u_apb.prdata[3]$_DFF_PN0_/CLK, early 0.791 ns, late 0.874 ns
-# -min at the fast corner from u_cdc.access_wdata[8]$_DFF_P_/CLK, early 0.324 ns, late 0.358 ns
-set_input_delay -clock pclk -max 10.875 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+# pclk: mean arrival at the port registers 0.834 ns slow, 0.342 ns fast
+# -max at the slow corner from u_cdc.access_wdata[10]$_DFF_P_/CLK, early 0.793 ns, late 0.876 ns
+# -min at the fast corner from u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.325 ns, late 0.359 ns
+set_input_delay -clock pclk -max 10.877 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min 0.324 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_output_delay -clock pclk -max 9.209 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -max 9.208 [get_ports {prdata[*] pready pslverr}]
 set_output_delay -clock pclk -min -0.359 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
-# clk_core: mean arrival at the port registers 1.629 ns slow, 0.711 ns fast
-# -max at the slow corner from g_bank[0].u_bank.data_q[9]$_DFF_P_/CLK, early 1.547 ns, late 1.710 ns
-# -min at the fast corner from u_pipe.u_sample_buffer.g_bank[0].g_entry[12].value[21]$_DFF_P_/CLK, early 0.676 ns, late 0.747 ns
-set_input_delay -clock clk_core -max 3.841 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 0.675 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 0.583 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -0.747 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+# clk_core: mean arrival at the port registers 1.632 ns slow, 0.712 ns fast
+# -max at the slow corner from u_pipe.u_coef_store.skid_tail[48]$_DFF_P_/CLK, early 1.550 ns, late 1.713 ns
+# -min at the fast corner from u_pipe.u_rotator.sine[8]$_DFFE_PP_/CLK, early 0.677 ns, late 0.748 ns
+set_input_delay -clock clk_core -max 3.844 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay -clock clk_core -min 0.676 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 0.580 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -0.748 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.833 ns slow, 0.341 ns fast
-# -max at the slow corner from u_apb.prdata[3]$_DFF_PN0_/CLK, early 0.791 ns, late 0.874 ns
-# -min at the fast corner from u_cdc.access_wdata[8]$_DFF_P_/CLK, early 0.324 ns, late 0.358 ns
-set_input_delay -clock pclk -max 5.875 [get_ports {scan_in[0]}]
+# pclk: mean arrival at the port registers 0.834 ns slow, 0.342 ns fast
+# -max at the slow corner from u_cdc.access_wdata[10]$_DFF_P_/CLK, early 0.793 ns, late 0.876 ns
+# -min at the fast corner from u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.325 ns, late 0.359 ns
+set_input_delay -clock pclk -max 5.877 [get_ports {scan_in[0]}]
 set_input_delay -clock pclk -min 0.324 [get_ports {scan_in[0]}]
-set_output_delay -clock pclk -max 4.209 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -max 4.208 [get_ports {scan_out[0]}]
 set_output_delay -clock pclk -min -0.359 [get_ports {scan_out[0]}]

@@ -49,18 +49,18 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # Port budgets
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
-# clk_core: mean arrival at the port registers 1.629 ns slow, 0.711 ns fast
-# -max at the slow corner from g_bank[0].u_bank.data_q[9]$_DFF_P_/CLK, early 1.547 ns, late 1.710 ns
-# -min at the fast corner from u_pipe.u_sample_buffer.g_bank[0].g_entry[12].value[21]$_DFF_P_/CLK, early 0.676 ns, late 0.747 ns
-set_input_delay -clock clk_core -max 11.711 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 0.675 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 8.453 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -0.747 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+# clk_core: mean arrival at the port registers 1.632 ns slow, 0.712 ns fast
+# -max at the slow corner from u_pipe.u_coef_store.skid_tail[48]$_DFF_P_/CLK, early 1.550 ns, late 1.713 ns
+# -min at the fast corner from u_pipe.u_rotator.sine[8]$_DFFE_PP_/CLK, early 0.677 ns, late 0.748 ns
+set_input_delay -clock clk_core -max 11.714 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay -clock clk_core -min 0.676 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 8.450 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -0.748 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.833 ns slow, 0.341 ns fast
-# -max at the slow corner from u_apb.prdata[3]$_DFF_PN0_/CLK, early 0.791 ns, late 0.874 ns
-# -min at the fast corner from u_cdc.access_wdata[8]$_DFF_P_/CLK, early 0.324 ns, late 0.358 ns
-set_input_delay -clock pclk -max 10.875 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+# pclk: mean arrival at the port registers 0.834 ns slow, 0.342 ns fast
+# -max at the slow corner from u_cdc.access_wdata[10]$_DFF_P_/CLK, early 0.793 ns, late 0.876 ns
+# -min at the fast corner from u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.325 ns, late 0.359 ns
+set_input_delay -clock pclk -max 10.877 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_input_delay -clock pclk -min 0.324 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_output_delay -clock pclk -max 9.209 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+set_output_delay -clock pclk -max 9.208 [get_ports {prdata[*] pready pslverr scan_out[0]}]
 set_output_delay -clock pclk -min -0.359 [get_ports {prdata[*] pready pslverr scan_out[0]}]
