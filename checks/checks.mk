@@ -184,7 +184,8 @@ check-view-top:
 	test $$status -eq 0 && grep -q '^VIEW TOP PASS' $(VIEW_CHECK_DIR)/top/top.log
 
 # Self-test: an SDC with the cube write stream's late input delay 0.2 ns short, a LEF with
-# one pin 10 um inside the block, and a slow Liberty view without one setup arc. Each
+# one pin 10 um inside the block, a LEF whose TopMetal2 obstruction closes a strap corridor,
+# and a slow Liberty view without one setup arc. Each
 # check's good tables are timed again beside the bad ones.
 VIEW_BAD = $(SELFTEST_DIR)/views
 
@@ -193,6 +194,7 @@ selftest-views:
 	$(CHECK_PYTHON) checks/view_bad_inputs.py sdc $(VIEW_TEXT_DIR)/vaa_func.sdc $(VIEW_BAD)/vaa_func.sdc
 	$(CHECK_PYTHON) checks/view_bad_inputs.py lef $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top.lef 'cw_data[7]'
 	$(CHECK_PYTHON) checks/view_bad_inputs.py liberty $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow.lib det_valid
+	$(CHECK_PYTHON) checks/view_bad_inputs.py corridor $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top_closed.lef
 	for corner in slow fast; do \
 	  $(call VIEW_FLAT_SLACKS,constraints/vaa_func.sdc,$$corner,$(VIEW_BAD)/project_$$corner.tsv) || exit 1; \
 	  $(call VIEW_FLAT_SLACKS,$(VIEW_BAD)/vaa_func.sdc,$$corner,$(VIEW_BAD)/bad_$$corner.tsv) || exit 1; \
@@ -201,6 +203,7 @@ selftest-views:
 	$(call VIEW_MODEL_SLACKS,$(VIEW_BAD)/vaa_top_slow.lib,slow,$(VIEW_BAD)/view_slow.tsv)
 	$(call expect_failure,view_sdc,$(call VIEW_SDC_COMPARE,func,$(VIEW_BAD)/project_slow.tsv $(VIEW_BAD)/project_fast.tsv,$(VIEW_BAD)/bad_slow.tsv $(VIEW_BAD)/bad_fast.tsv),FAIL  port cw_.* setup slow: )
 	$(call expect_failure,view_lef,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top.lef,FAIL  pin cw_data\[7\] lies 10 um inside)
+	$(call expect_failure,view_lef_corridor,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top_closed.lef,closes the strap corridor over VDD)
 	$(call expect_failure,view_liberty,$(call VIEW_LIB_COMPARE,slow,$(VIEW_BAD)/view_slow.tsv,$(VIEW_BAD)/flat_slow.tsv),det_valid: no setup arc in the view)
 	$(call expect_failure,view_top_lef,$(call VIEW_TOP_CHECK,$(VIEW_BAD)/vaa_top.lef,$(VIEW_TEXT_DIR)/vaa_top_slow.lib,$(VIEW_BAD)/lef),No access point for u_block/cw_data\[7\])
 	$(call expect_failure,view_top_liberty,$(call VIEW_TOP_CHECK,$(VIEW_TEXT_DIR)/vaa_top.lef,$(VIEW_BAD)/vaa_top_slow.lib,$(VIEW_BAD)/lib),FAIL  det_valid has no setup arc from clk_core)

@@ -40,6 +40,23 @@ def buried_pin(lef, output, pin):
     print(f"{pin}: moved from ({rects[0].group(1)}, {rects[0].group(2)}) to ({x0:g}, {y0:g})")
 
 
+def closed_corridor(lef, output):
+    """The first TopMetal2 obstruction grown over the first supply strap corridor"""
+    text = Path(lef).read_text()
+    layer = re.search(r"^    LAYER TopMetal2 ;\n((?:\s+RECT [^\n]*\n)+)", text, re.M)
+    if not layer:
+        raise BadInputError(f"{lef} has no TopMetal2 obstruction")
+    rects = list(re.finditer(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", layer.group(1)))
+    if len(rects) < 2:
+        raise BadInputError(f"{lef} has fewer than two TopMetal2 obstructions")
+    x0, y0, x1, _ = map(float, rects[0].groups())
+    top = float(rects[1].group(2))
+    grown = f"RECT  {x0:g} {y0:g} {x1:g} {top:g} ;"
+    start = layer.start(1) + rects[0].start()
+    Path(output).write_text(text[:start] + grown + text[layer.start(1) + rects[0].end():])
+    print(f"TopMetal2 obstruction grown to y = {top:g} um, over the first corridor")
+
+
 def dropped_arc(liberty, output, pin):
     """The pin's setup arc taken out of the Liberty view"""
     text = Path(liberty).read_text()
@@ -57,10 +74,11 @@ def dropped_arc(liberty, output, pin):
 
 
 if __name__ == "__main__":
-    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc}
+    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc, "corridor": closed_corridor}
     try:
         faults[sys.argv[1]](*sys.argv[2:])
     except (BadInputError, OSError, KeyError, IndexError, TypeError) as error:
         print(f"bad inputs: {error}")
-        print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | liberty LIB OUT PIN")
+        print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | liberty LIB OUT PIN | "
+              "corridor LEF OUT")
         sys.exit(1)

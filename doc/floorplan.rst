@@ -289,12 +289,14 @@ block meets the kit's density rules on its own area. After ``flow/stream.py`` ha
 ``final.gds``, ``flow/fill.py`` adds the fill and writes ``final_filled.gds``, which the
 sign-off checks and the chip merges. The fill exists only in the GDS, so the database, the
 DEF and the extracted parasitics stay as routed. The fill shapes lie in the top cell, on
-the kit's fill datatype (22) of Activ, Metal1 to Metal5 and TopMetal1, on the 5 nm grid.
+the kit's fill datatype (22) of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, on the
+5 nm grid.
 
 KLayout's fill engine places the fill in tiles of 100 um. In each tile it tries the
 largest box first and fills what is left with smaller ones. Metal fill boxes run from
 5 x 5 um down to 1.2 x 5 um and stand 0.42 um apart. TopMetal1 fill runs from 10 x 10 um
-down to 5 x 5 um, 3 um apart and 3 um from the straps. The kit allows metal fill 0.42 um
+down to 5 x 5 um, 3 um apart and 3 um from the straps, and TopMetal2 fill the same. The
+kit allows metal fill 0.42 um
 from drawn metal, but we keep it 1 um from Metal1 and Metal4 and 0.6 um from Metal2,
 Metal3 and Metal5 to hold down the capacitance on signal wires. At 1 um, Metal2 and
 Metal5 reach only 33.7% and 33.3% of global density, which is why those layers use
@@ -361,16 +363,24 @@ decap cells break the Metal1 spacing rule M1.b. About 45,000 decap cells go in.
    * - TopMetal2
      - 25 to 70
      - 0.00
-     - 0.00
+     - 32.9
      -
 
 The window limits are 25% to 65% for Activ and 25% to 75% for the metals. The Activ,
-GatPoly and Metal1 figures of the filled block are from run 012 with its decap cells; the
-other metals are from the same fill on the layout of run 011, measured on the kit's own
-windows. TopMetal2 stays empty. It belongs to the top level: the abstract leaves it open,
-the chip's supply straps cross the block on it, and the chip's own TopMetal2 fill covers
-the block's area on the merged layout. The kit's global TopMetal2 rule (TM2.c, 25%)
-therefore fails on the block alone and stands in the pending list with that reason.
+GatPoly, Metal1 and TopMetal2 figures of the filled block are from run 012 with its decap
+cells; the other metals are from the same fill on the layout of run 011, measured on the
+kit's own windows.
+
+TopMetal2 belongs to the top level, but the kit's global rule (TM2.c) asks for 25% on the
+block's own area, and the chip cannot fill where the abstract is closed. We therefore fill
+TopMetal2 ourselves everywhere except in corridors that run across the whole die, 10 um
+beyond each band of supply pins above and below. The chip's straps of the integration
+notes (10 um wide, centred on the pin bands) run in those corridors, and a strap up to
+20 um wide still keeps the kit's 5 um spacing of wide lines to the fill. The abstract
+closes TopMetal2 between the corridors and leaves them open (``flow/abstract.tcl``), so the
+chip's router sees the fill and can reach every supply pin, but it cannot route other
+TopMetal2 wires across the block. The eleven corridors of 30 um leave 70% of the die to
+fill, which then stands at 32.9%.
 
 Sign-off times the routed database, so its timing never sees the capacitance that the
 fill adds to signal wires. The kit's OpenRCX pattern table gives the size of the effect.

@@ -168,7 +168,9 @@ puts ``cw_valid`` at x = 300.00 um, ``cw_addr[0]`` at 304.80 um and
 A pin is a 0.20 x 0.72 um rectangle on Metal2 that touches the south edge,
 or a 0.72 x 0.20 um rectangle on Metal3 that touches the west edge, centred
 on its position, as in the abstract LEF. The abstract obstructs Metal1 to
-TopMetal1 over the whole block and leaves TopVia2 and TopMetal2 free.
+TopMetal1 over the whole block. TopMetal2 carries the block's fill and is
+obstructed except in the eleven corridors of the supply straps (see Power), and
+TopVia2 is free.
 
 Power
 -----
@@ -178,7 +180,10 @@ pins are TopMetal1 areas of 2.2 x 10 um, 174 for VDD and 150 for VSS, which
 lie under TopMetal2 straps that the chip must run east to west across the
 whole block. The chip joins each pin area with TopVia2 cuts (five fit in one
 column, one carries the current) and reaches the block's grid nowhere else.
-The block has no shapes on TopMetal2.
+The block's only TopMetal2 shapes are fill, which keeps out of a corridor
+10 um beyond each band of pin areas (30 um in all), so a strap up to 20 um
+wide fits with the kit's 5 um spacing. No other chip wire may cross the block
+on TopMetal2.
 
 .. list-table::
    :header-rows: 1
