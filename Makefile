@@ -149,6 +149,13 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
 	test -s $@
 
+# The README's picture of the routed block, 800 pixels wide in 64 colours
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final_small.png PICTURE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_small.log 2>&1
+	convert $(FLOW_DIR)/final_small.png -colors 64 PNG8:runs/vaa_routed.png
+
 # Project checks, protocol models and the CI entry point
 include checks/checks.mk
 include tools/checks.mk
