@@ -1,16 +1,16 @@
 name,figure,value
 vaa,bench_drained_per_half,24
 vaa,bench_snapshot_interval_cycles,64
-vaa,cell_area_um2,651413
+vaa,cell_area_um2,689472
 vaa,core_area_um2,2.46766e+06
 vaa,die_area_um2,2.49519e+06
 vaa,excepted_endpoints,604
 vaa,exceptions,12
-vaa,hold_slack_ns,0.064288
+vaa,hold_slack_ns,0.118533
 vaa,max_delays_ns,12.51
 vaa,period_ns,8.51
-vaa,power_mw,18.7801
-vaa,setup_slack_ns,0.338769
+vaa,power_mw,19.0501
+vaa,setup_slack_ns,0.974384
 vaa,synth_cells,35626
 vaa,timed_endpoints,19213
-vaa,wire_length_um,2.55446e+06
+vaa,wire_length_um,2.59348e+06
