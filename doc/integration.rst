@@ -59,12 +59,40 @@ them, and its nominal temperature reads -40 C.
 
 ``make check-views`` times an empty top that holds the block as its model and
 compares every port's arcs with the flat block under the same constraints and
-parasitics. They agree within 11 ps at both corners, and the check fails above
-15 ps. The setup and hold arcs at the inputs carry the 5% derates, and the
-clock-to-output arcs do not, so the top must apply its usual cell derates to
-the macro. The resets are left out of the comparison: their bound of 4 ns
-ignores the clock latency from which every arc counts, and their arcs read
-1.68 ns (slow) and 0.72 ns (fast) optimistic against the flat block.
+parasitics. The check fails above 15 ps. Against the sign-off's own port
+timing the arcs are not judged, but they are printed, and the table gives them
+for run 012.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs at the ports
+     - model against flat, slow
+     - model against flat, fast
+     - model against sign-off, slow
+     - model against sign-off, fast
+   * - setup at the inputs
+     - 4 ps
+     - 2 ps
+     - 39 ps
+     - 15 ps
+   * - hold at the inputs
+     - 3 ps
+     - 1 ps
+     - 44 ps
+     - 16 ps
+   * - clock to output
+     - 9 ps
+     - 3 ps
+     - 226 ps
+     - 94 ps
+
+The setup and hold arcs carry the 5% derates, and the clock-to-output arcs do
+not, which is most of their difference from the sign-off's figures, so the
+top must apply its usual cell derates to the macro. The resets are left out of
+the comparison: their bound of 4 ns ignores the clock latency from which every
+arc counts, and their arcs read 1.68 ns (slow) and 0.72 ns (fast) optimistic
+against the flat block.
 
 The hand-off SDC of each mode is one file with every port delay resolved to a
 number, and a comment gives the mean clock arrival at the port registers that
@@ -105,7 +133,7 @@ Clocks and resets
   values and software must set ``PHASE_SCALE`` and ``CTRL.RUN`` again.
 * The clock tree of ``clk_core`` has a mean arrival of 1.62 ns at the port
   registers at the slow corner and 0.71 ns at the fast one, with 0.081 ns of
-  skew between port registers (run 011). The chip must balance its own
+  skew between port registers (run 012). The chip must balance its own
   registers that talk to the block against these arrivals.
 
 Traffic
@@ -215,24 +243,26 @@ height meets no pin.
      - current per rail
    * - typical, 25 C
      - 1.20 V
-     - 18.78 mW
-     - 15.65 mA
+     - 19.05 mW
+     - 15.9 mA
    * - slow, 125 C
      - 1.08 V
      - 15.64 mW
-     - 14.48 mA
+     - 14.5 mA
 
-The currents are from the sign-off's power check on the workload
-(``test=workload``, seed 1, ``clk_core`` at 8.51 ns), run 011. At the
-typical corner one TopMetal2 strap takes at most 3.8 mA from the block (VSS
-at y = 158 um), and one crossing at most 0.23 mA.
+The typical figures are from the sign-off's power check on the workload
+(``test=workload``, seed 1, ``clk_core`` at 8.51 ns) in run 012. The slow ones
+come from the same check with the slow corner, run once on the layout before
+the decap cells went in (run 011). On that layout one TopMetal2 strap took at
+most 3.8 mA from the block at the typical corner (VSS at y = 158 um), and one
+crossing at most 0.23 mA.
 
 The drops of the chip and the block add within the 3% static budget of each
 rail. The block takes 1% (12 mV at typical), which leaves 2% (24 mV) for the
 chip from its supply to the pin areas. Fed with ideal supplies at these pin
-areas, the block drops 0.643 mV on VDD and 0.676 mV on VSS at the typical
-corner (0.054% and 0.056%), and 0.584 mV and 0.633 mV at the slow corner. The
-TopVia2 cuts add about 0.1 mV. A 10 um TopMetal2 strap has 3.2 ohm across the
+areas, the block drops 0.630 mV on VDD and 0.513 mV on VSS at the typical
+corner (0.053% and 0.043%, run 012), and 0.584 mV and 0.633 mV at the slow
+corner (run 011). The TopVia2 cuts add about 0.1 mV. A 10 um TopMetal2 strap has 3.2 ohm across the
 block, so 3.8 mA drawn along it drops 1.5 mV when it is fed from both sides
 and 6.1 mV when fed from one. That drop counts in the chip's share.
 

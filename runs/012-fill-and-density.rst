@@ -101,6 +101,9 @@ its figures. The excerpt is ``signoff-whole-3.txt``.
      - none listed
      - 11 of 11 caught
 
-The project's own checks that followed passed for the floorplan, the reset fan-in, the
-ready fan-out, the scan shift, the reset simulation, the clock tree (insertion 1.66 ns,
-skew 0.17 ns) and the grid currents.
+Every one of the project's own checks that followed passed: the floorplan, the reset
+fan-in, the ready fan-out, the scan shift, the reset simulation, the clock tree
+(insertion 1.66 ns, skew 0.17 ns), the grid currents (worst Metal1 8.8% of its limit),
+the views (SDC within 1 ps at the judged corners, Liberty within 15 ps of the flat block,
+the LEF against the pin file, all of them in an empty top), and the self-test of every
+check on its bad input.
