@@ -6,7 +6,8 @@ Release 1.0
 
 Release 1.0 of the ``vaa`` block is commit ``26bf4b1``. It was signed off by
 ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of that commit, with an
-empty build folder and only the installed tools (run ``013``,
+empty build folder and only the installed tools: SIGNOFF PASS with 32 checks passed
+and nothing open, and every one of the project's own checks passed (run ``013``,
 ``runs/013-release.rst``). The figures that the release compares against were written
 by the whole sign-off of run ``012`` with ``--record``, from a clean clone of commit
 ``4bb2550``. The release commit adds to that commit only the record, the run records,
