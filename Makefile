@@ -130,16 +130,18 @@ include flow/views.mk
 
 # Sign-off of the routed block, from a clean build
 # The whole sign-off, then the project's own checks; every part runs even when an
-# earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# earlier one fails, and the target fails if any did. Power and drop run again at the
+# typical and fast corners for the supply checks. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
-              check-grid-current check-views check-selftest selftest-views
+              check-grid-current check-supply check-views check-selftest selftest-views
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR)
 	$(MAKE) final views
 	status=0; \
 	signoff run signoff/vaa.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j2 supply-corners || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -13,7 +13,9 @@ CHECK_LEF := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 CHECK_LAYOUT ?= build/flow/placed.def
 CHECK_NETLISTS ?= build/synth/vaa_top.v build/flow/placed.v
 GRID_LAYOUT ?= build/flow/final.def
-GRID_CURRENTS ?= build/signoff/vaa/ir/VDD.current.csv build/signoff/vaa/ir/VSS.current.csv
+GRID_RUN ?= build/signoff/vaa-fast
+GRID_CURRENTS ?= $(GRID_RUN)/ir/VDD.current.csv $(GRID_RUN)/ir/VSS.current.csv
+SUPPLY_RUNS ?= build/signoff/vaa build/signoff/vaa-typ build/signoff/vaa-fast
 
 FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl rtl/vaa_top.sv \
     --settings $(wildcard flow/*.tcl) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
@@ -23,10 +25,12 @@ READY_FANOUT_CHECK = timeout 600 $(CHECK_PYTHON) checks/ready_fanout_check.py \
     --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
 GRID_CURRENT_CHECK = timeout 600 $(CHECK_PYTHON) checks/grid_current_check.py \
     --lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
+SUPPLY_CHECK = timeout 600 $(CHECK_PYTHON) checks/supply_figures.py --def $(GRID_LAYOUT)
 
 .PHONY: check-floorplan check-reset-fanin check-ready-fanout check-grid-current check-clock-tree \
+        check-supply supply-corners supply-typ supply-fast \
         check-selftest selftest-floorplan selftest-reset-fanin selftest-ready-fanout \
-        selftest-grid-current selftest-clock-tree
+        selftest-grid-current selftest-clock-tree selftest-supply
 
 check-floorplan:
 	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) --pins flow/vaa.pins
@@ -41,8 +45,25 @@ check-ready-fanout:
 	  $(READY_FANOUT_CHECK) --netlist $$netlist || failed=1; \
 	done; exit $$failed
 
+# The grid's current density is judged at the corner with the highest current, which
+# check-supply confirms.
 check-grid-current:
 	$(GRID_CURRENT_CHECK) --def $(GRID_LAYOUT) $(GRID_CURRENTS)
+
+# Power and drop at the typical and fast corners
+# The sign-off judges both at the slow corner, where the specification's targets stand.
+# These runs give the chip's typical power budget and the highest current.
+supply-corners: supply-typ supply-fast
+
+supply-typ:
+	signoff run signoff/vaa.toml --only power,ir -D power_corner=typ_1p20V_25C --out build/signoff/vaa-typ
+
+supply-fast:
+	signoff run signoff/vaa.toml --only power,ir -D power_corner=fast_1p32V_m40C --out build/signoff/vaa-fast
+
+# Drop of each rail at each corner against the block's 1% share, and the current per strap
+check-supply:
+	$(SUPPLY_CHECK) --grid-run $(GRID_RUN) $(SUPPLY_RUNS)
 
 # Insertion delay and skew of the routed tree, from the flow's own extraction
 CLOCK_LAYOUT ?= build/flow/final.def
@@ -72,7 +93,7 @@ define expect_failure
 endef
 
 check-selftest: selftest-floorplan selftest-reset-fanin selftest-ready-fanout selftest-grid-current \
-                selftest-clock-tree \
+                selftest-clock-tree selftest-supply \
                 selftest-scan selftest-xprop
 	@echo "selftest: every check failed on its bad input"
 
@@ -92,6 +113,11 @@ selftest-ready-fanout:
 
 selftest-grid-current:
 	$(call expect_failure,grid_current,$(GRID_CURRENT_CHECK) --def tests/cases/grid/grid.def tests/cases/grid/VDD.current.csv,FAIL  Metal1 .*1 over the limit)
+
+# A small run whose VDD drops 1.5%, with each pin's current as the power implies
+selftest-supply:
+	$(call expect_failure,supply,$(CHECK_PYTHON) checks/supply_figures.py --def tests/cases/supply/supply.def \
+	  --grid-run tests/cases/supply tests/cases/supply,FAIL  VDD drops 1.500%)
 
 # The placed layout has no tree yet, so its skew is far over the bar
 selftest-clock-tree:

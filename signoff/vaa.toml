@@ -3,13 +3,19 @@ include = "signoff/vaa.limits.toml"
 design = "design.json"
 patience = 3
 
+# The specification's supply targets stand at the slow corner. 'make supply-corners' runs
+# power and drop again at the typical and fast corners with -D power_corner.
+[vars]
+power_corner = "slow_1p08V_125C"
+
 [files]
 synth = "build/synth/vaa_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final_filled.gds"
 
-[decks]
-density = true
+# The kit's density rules are global rules of the chip, and TopMetal2's minimum can only be
+# met by the chip's own TopMetal2, so the block's DRC runs without them. 'make density' runs
+# them on the filled block alone, and the chip's DRC runs them with the block merged.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -43,6 +49,11 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Power and drop with the workload's activity, fed at the TopMetal1 supply pins
+[power]
+mode = "func"
+corner = "$power_corner"
 
 # Driver and load at every port, as the constraints set them
 [[timing.port]]
