@@ -142,7 +142,7 @@ VIEW_FLAT_SLACKS = VIEW_SDC=$(1) VIEW_CORNER=$(2) VIEW_DESIGN=$(VIEW_NETLIST) VI
 # Slacks of an empty top that holds the block as its Liberty view. Arguments: Liberty,
 # corner, table
 VIEW_WRAPPER = $(VIEW_CHECK_DIR)/vaa_chip.v
-VIEW_MODEL_SLACKS = VIEW_SDC=$(VIEW_TEXT_DIR)/vaa_func.sdc VIEW_CORNER=$(2) VIEW_DESIGN=$(VIEW_WRAPPER) \
+VIEW_MODEL_SLACKS = VIEW_SDC=$(VIEW_TEXT_DIR)/vaa_func_$(2).sdc VIEW_CORNER=$(2) VIEW_DESIGN=$(VIEW_WRAPPER) \
     VIEW_TOP=vaa_chip VIEW_MODEL=$(1) VIEW_LEF=$(VIEW_TEXT_DIR)/vaa_top.lef VIEW_SLACKS=$(3).new \
     $(VIEW_OPENROAD) checks/view_sdc_slacks.tcl > $(3).log 2>&1 && mv $(3).new $(3)
 VIEW_MAKE_WRAPPER = mkdir -p $(VIEW_CHECK_DIR) && \
@@ -151,13 +151,16 @@ VIEW_MAKE_WRAPPER = mkdir -p $(VIEW_CHECK_DIR) && \
 # Arguments: mode, project tables, hand-off tables
 VIEW_SDC_COMPARE = $(CHECK_PYTHON) checks/view_sdc_compare.py --mode $(1) --project $(2) --hand-off $(3)
 
-# The Liberty view against flat timing under the hand-off SDC. The resets are left out,
-# because their 4 ns bound ignores the clock latency that each arc counts from, and so are
-# paddr[1:0], which no register reads. Sign-off's port timing is shown beside where its
-# run is at hand, and not judged. Arguments: corner, view table, flat table
-VIEW_LIB_COMPARE = $(CHECK_PYTHON) checks/view_lib_compare.py --sdc $(VIEW_TEXT_DIR)/vaa_func.sdc \
-    --skip rst_core_n presetn 'paddr[0]' 'paddr[1]' --tolerance 0.015 --corner $(1) --view $(2) --flat $(3) \
-    $$(test -d $(VIEW_SIGNOFF_$(1)) && echo --signoff $(VIEW_SIGNOFF_$(1)))
+# The Liberty view against flat timing under the corner's hand-off SDC, and against the port
+# timing of sign-off's own run, which must be at hand. The resets carry no arc, which
+# view_top_check.tcl holds, and paddr[1:0] is read by no register. Setup and hold arcs are
+# compared with the flat block less the model's guard band. No arc may be optimistic
+# against sign-off. Sign-off credits an output with the clock path that its register shares
+# with the reference register, which no register of the chip shares, so an output may read
+# up to 0.25 ns pessimistic. Arguments: corner, view table, flat table
+VIEW_LIB_COMPARE = $(CHECK_PYTHON) checks/view_lib_compare.py --sdc $(VIEW_TEXT_DIR)/vaa_func_$(1).sdc \
+    --skip rst_core_n presetn 'paddr[0]' 'paddr[1]' --corner $(1) --view $(2) --flat $(3) \
+    --signoff $(VIEW_SIGNOFF_$(1)) --guard-band $(MODEL_GUARD_BAND) --tolerance 0.015 --signoff-bounds 0.0 0.25
 VIEW_SIGNOFF_slow = $(VIEW_SIGNOFF)/slow_1p08V_125C
 VIEW_SIGNOFF_fast = $(VIEW_SIGNOFF)/fast_1p32V_m40C
 
@@ -166,7 +169,7 @@ VIEW_LEF_CHECK = $(CHECK_PYTHON) checks/view_lef_check.py --pins $(VIEW_TEXT_DIR
 
 # Arguments: LEF, slow Liberty, report folder
 VIEW_TOP_CHECK = mkdir -p $(3) && VIEW_LEF=$(1) VIEW_SLOW_LIB=$(2) VIEW_FAST_LIB=$(VIEW_TEXT_DIR)/vaa_top_fast.lib \
-    VIEW_SDC=$(VIEW_TEXT_DIR)/vaa_func.sdc VIEW_WRAPPER=$(VIEW_WRAPPER) VIEW_REPORTS=$(3) \
+    VIEW_SDC=$(VIEW_TEXT_DIR)/vaa_func_slow.sdc VIEW_WRAPPER=$(VIEW_WRAPPER) VIEW_REPORTS=$(3) \
     $(VIEW_OPENROAD) checks/view_top_check.tcl
 
 .PHONY: check-views check-view-sdc check-view-lef check-view-liberty check-view-top selftest-views
@@ -178,7 +181,7 @@ check-view-sdc:
 	@status=0; for mode in func shift; do \
 	  for corner in slow fast; do \
 	    for source in project hand-off; do \
-	      sdc=$$(test $$source = project && echo constraints || echo $(VIEW_TEXT_DIR))/vaa_$$mode.sdc; \
+	      sdc=$$(test $$source = project && echo constraints/vaa_$$mode.sdc || echo $(VIEW_TEXT_DIR)/vaa_$${mode}_$$corner.sdc); \
 	      $(call VIEW_FLAT_SLACKS,$$sdc,$$corner,$(VIEW_CHECK_DIR)/sdc/$${source}_$${mode}_$$corner.tsv) \
 	        || { echo "check-view-sdc: timing $$sdc at $$corner failed"; status=1; }; \
 	    done; \
@@ -193,7 +196,7 @@ check-view-lef:
 check-view-liberty:
 	@$(VIEW_MAKE_WRAPPER) && mkdir -p $(VIEW_CHECK_DIR)/liberty && rm -f $(VIEW_CHECK_DIR)/liberty/*.tsv
 	@status=0; for corner in slow fast; do \
-	  $(call VIEW_FLAT_SLACKS,$(VIEW_TEXT_DIR)/vaa_func.sdc,$$corner,$(VIEW_CHECK_DIR)/liberty/flat_$$corner.tsv) \
+	  $(call VIEW_FLAT_SLACKS,$(VIEW_TEXT_DIR)/vaa_func_$$corner.sdc,$$corner,$(VIEW_CHECK_DIR)/liberty/flat_$$corner.tsv) \
 	    || { echo "check-view-liberty: flat timing at $$corner failed"; status=1; }; \
 	  $(call VIEW_MODEL_SLACKS,$(VIEW_TEXT_DIR)/vaa_top_$$corner.lib,$$corner,$(VIEW_CHECK_DIR)/liberty/view_$$corner.tsv) \
 	    || { echo "check-view-liberty: timing of the view at $$corner failed"; status=1; }; \
@@ -209,28 +212,39 @@ check-view-top:
 	grep -e '^top pins' -e '^supply' -e '^routes' -e '^arcs' -e '^FAIL' -e 'VIEW TOP' $(VIEW_CHECK_DIR)/top/top.log; \
 	test $$status -eq 0 && grep -q '^VIEW TOP PASS' $(VIEW_CHECK_DIR)/top/top.log
 
-# Self-test: an SDC with the cube write stream's late input delay 0.2 ns short, a LEF with
-# one pin 10 um inside the block, a LEF whose TopMetal2 obstruction closes a strap corridor,
-# and a slow Liberty view without one setup arc. Each
-# check's good tables are timed again beside the bad ones.
+# Self-test: hand-off SDCs of both corners with the cube write stream's late input delay
+# 0.2 ns short, a LEF with one pin 10 um inside the block, a LEF whose TopMetal2 obstruction
+# closes a strap corridor, and slow Liberty views without one setup arc, with a setup arc on
+# a reset, and with clock-to-output arcs that lack their derates. Each check's good tables
+# are timed again beside the bad ones.
 VIEW_BAD = $(SELFTEST_DIR)/views
 
 selftest-views:
 	@$(VIEW_MAKE_WRAPPER) && mkdir -p $(VIEW_BAD) && rm -f $(VIEW_BAD)/*.tsv
-	$(CHECK_PYTHON) checks/view_bad_inputs.py sdc $(VIEW_TEXT_DIR)/vaa_func.sdc $(VIEW_BAD)/vaa_func.sdc
+	for corner in slow fast; do \
+	  $(CHECK_PYTHON) checks/view_bad_inputs.py sdc $(VIEW_TEXT_DIR)/vaa_func_$$corner.sdc $(VIEW_BAD)/vaa_func_$$corner.sdc \
+	    || exit 1; \
+	done
 	$(CHECK_PYTHON) checks/view_bad_inputs.py lef $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top.lef 'cw_data[7]'
 	$(CHECK_PYTHON) checks/view_bad_inputs.py liberty $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow.lib det_valid
+	$(CHECK_PYTHON) checks/view_bad_inputs.py reset $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow_reset.lib \
+	  rst_core_n det_valid
+	$(CHECK_PYTHON) checks/view_bad_inputs.py derates $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow_derates.lib
 	$(CHECK_PYTHON) checks/view_bad_inputs.py corridor $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top_closed.lef
 	for corner in slow fast; do \
 	  $(call VIEW_FLAT_SLACKS,constraints/vaa_func.sdc,$$corner,$(VIEW_BAD)/project_$$corner.tsv) || exit 1; \
-	  $(call VIEW_FLAT_SLACKS,$(VIEW_BAD)/vaa_func.sdc,$$corner,$(VIEW_BAD)/bad_$$corner.tsv) || exit 1; \
+	  $(call VIEW_FLAT_SLACKS,$(VIEW_BAD)/vaa_func_$$corner.sdc,$$corner,$(VIEW_BAD)/bad_$$corner.tsv) || exit 1; \
 	done
-	$(call VIEW_FLAT_SLACKS,$(VIEW_TEXT_DIR)/vaa_func.sdc,slow,$(VIEW_BAD)/flat_slow.tsv)
+	$(call VIEW_FLAT_SLACKS,$(VIEW_TEXT_DIR)/vaa_func_slow.sdc,slow,$(VIEW_BAD)/flat_slow.tsv)
 	$(call VIEW_MODEL_SLACKS,$(VIEW_BAD)/vaa_top_slow.lib,slow,$(VIEW_BAD)/view_slow.tsv)
-	$(call expect_failure,view_sdc,$(call VIEW_SDC_COMPARE,func,$(VIEW_BAD)/project_slow.tsv $(VIEW_BAD)/project_fast.tsv,$(VIEW_BAD)/bad_slow.tsv $(VIEW_BAD)/bad_fast.tsv),FAIL  port cw_.* setup slow: )
+	$(call VIEW_MODEL_SLACKS,$(VIEW_BAD)/vaa_top_slow_derates.lib,slow,$(VIEW_BAD)/view_derates_slow.tsv)
+	$(call expect_failure,view_sdc_slow,$(call VIEW_SDC_COMPARE,func,$(VIEW_BAD)/project_slow.tsv $(VIEW_BAD)/project_fast.tsv,$(VIEW_BAD)/bad_slow.tsv $(VIEW_BAD)/bad_fast.tsv),FAIL  port cw_.* setup slow: )
+	$(call expect_failure,view_sdc_fast,$(call VIEW_SDC_COMPARE,func,$(VIEW_BAD)/project_slow.tsv $(VIEW_BAD)/project_fast.tsv,$(VIEW_BAD)/bad_slow.tsv $(VIEW_BAD)/bad_fast.tsv),FAIL  port cw_.* setup fast: )
 	$(call expect_failure,view_lef,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top.lef,FAIL  pin cw_data\[7\] lies 10 um inside)
 	$(call expect_failure,view_lef_corridor,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top_closed.lef,closes the strap corridor over VDD)
 	$(call expect_failure,view_liberty,$(call VIEW_LIB_COMPARE,slow,$(VIEW_BAD)/view_slow.tsv,$(VIEW_BAD)/flat_slow.tsv),det_valid: no setup arc in the view)
+	$(call expect_failure,view_liberty_signoff,$(call VIEW_LIB_COMPARE,slow,$(VIEW_BAD)/view_derates_slow.tsv,$(VIEW_BAD)/flat_slow.tsv),view against sign-off (ns): clock-to-output. early is [0-9.]* ns optimistic)
 	$(call expect_failure,view_top_lef,$(call VIEW_TOP_CHECK,$(VIEW_BAD)/vaa_top.lef,$(VIEW_TEXT_DIR)/vaa_top_slow.lib,$(VIEW_BAD)/lef),No access point for u_block/cw_data\[7\])
 	$(call expect_failure,view_top_liberty,$(call VIEW_TOP_CHECK,$(VIEW_TEXT_DIR)/vaa_top.lef,$(VIEW_BAD)/vaa_top_slow.lib,$(VIEW_BAD)/lib),FAIL  det_valid has no setup arc from clk_core)
+	$(call expect_failure,view_top_reset,$(call VIEW_TOP_CHECK,$(VIEW_TEXT_DIR)/vaa_top.lef,$(VIEW_BAD)/vaa_top_slow_reset.lib,$(VIEW_BAD)/reset),FAIL  rst_core_n has a setup arc in vaa_top_slow)
 	@echo "selftest: every view check failed on its bad input"

@@ -73,12 +73,51 @@ def dropped_arc(liberty, output, pin):
     raise BadInputError(f"{pin} has no setup arc in {liberty}")
 
 
+def reset_arc(liberty, output, reset, pin):
+    """The pin's setup arc copied to a reset, which must have none"""
+    text = Path(liberty).read_text()
+    source = re.search(rf'^    pin\("{re.escape(pin)}"\) \{{\n.*?^    \}}\n', text, re.S | re.M)
+    target = re.search(rf'^    pin\("{re.escape(reset)}"\) \{{\n.*?(?=^    \}}\n)', text, re.S | re.M)
+    if not source or not target:
+        raise BadInputError(f"{liberty} lacks pin {pin} or {reset}")
+    arcs = [arc.group(0) for arc in re.finditer(r"^      timing\(\) \{\n.*?^      \}\n", source.group(0), re.S | re.M)
+            if "timing_type : setup_rising;" in arc.group(0)]
+    if not arcs:
+        raise BadInputError(f"{pin} has no setup arc in {liberty}")
+    Path(output).write_text(text[:target.end()] + arcs[0] + text[target.end():])
+    print(f"{reset}: setup arc of {pin} copied in")
+
+
+def outputs_without_derates(liberty, output):
+    """The clock-to-output arcs without the 5% derates, as the timing tool writes them"""
+    text = Path(liberty).read_text()
+    count = 0
+
+    def scaled(group):
+        nonlocal count
+        body = group.group(0)
+        if "timing_type : rising_edge;" not in body:
+            return body
+        count += 1
+        factor = 1 / 0.95 if "sdf_cond :" in body else 1 / 1.05
+        return re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\n\s*values\()([^)]*)\)", lambda table: table.group(1)
+                      + re.sub(r"-?\d+\.?\d*", lambda value: f"{float(value.group(0)) * factor:.5f}",
+                               table.group(2)) + ")", body)
+
+    changed = re.sub(r"^(\s+)timing\(\) \{\n.*?^\1\}\n", scaled, text, flags=re.S | re.M)
+    if not count:
+        raise BadInputError(f"{liberty} has no clock-to-output arc")
+    Path(output).write_text(changed)
+    print(f"{count} clock-to-output timing groups lost their derates")
+
+
 if __name__ == "__main__":
-    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc, "corridor": closed_corridor}
+    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc, "corridor": closed_corridor,
+              "reset": reset_arc, "derates": outputs_without_derates}
     try:
         faults[sys.argv[1]](*sys.argv[2:])
     except (BadInputError, OSError, KeyError, IndexError, TypeError) as error:
         print(f"bad inputs: {error}")
         print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | liberty LIB OUT PIN | "
-              "corridor LEF OUT")
+              "corridor LEF OUT | reset LIB OUT RESET PIN | derates LIB OUT")
         sys.exit(1)

@@ -114,10 +114,11 @@ def arcs_of(slacks, clocks, delays, references, skip):
     return found
 
 
-def summary(label, view, other, tolerance):
+def summary(label, view, other, tolerance, guard_band):
     rows, failures = [], []
     for (direction, check), name in ARCS.items():
-        changes = [(view[key] - other[key], key[0]) for key in view
+        guard = guard_band if direction == "input" else 0.0
+        changes = [(view[key] - guard - other[key], key[0]) for key in view
                    if key in other and key[1:] == (direction, check)]
         if not changes:
             rows.append(f"  {name:<24}{'none compared':>10}")
@@ -127,9 +128,32 @@ def summary(label, view, other, tolerance):
         mean = sum(sizes) / len(sizes)
         tenth = sizes[int(0.9 * (len(sizes) - 1))]
         rows.append(f"  {name:<24}{len(changes):>6}{mean:>9.4f}{tenth:>9.4f}{worst[0]:>+9.4f}  {worst[1]}")
-        if tolerance is not None and abs(worst[0]) > tolerance:
+        if abs(worst[0]) > tolerance:
             failures.append(f"{label}: {name} differs by {worst[0]:+.4f} ns at {worst[1]}")
     print(f"{label}\n  {'arc':<24}{'ports':>6}{'mean':>9}{'90%':>9}{'worst':>9}  at")
+    print("\n".join(rows))
+    return failures
+
+
+# Against sign-off, a positive change is pessimistic: a longer setup, hold or late
+# clock-to-output arc, or a shorter early one.
+def signoff_summary(label, view, signoff, optimism, pessimism):
+    rows, failures = [], []
+    for (direction, check), name in ARCS.items():
+        sign = -1 if (direction, check) == ("output", "hold") else 1
+        changes = sorted((sign * (view[key] - signoff[key]), key[0]) for key in view
+                         if key in signoff and key[1:] == (direction, check))
+        if not changes:
+            rows.append(f"  {name:<24}{'none compared':>10}")
+            continue
+        low, high = changes[0], changes[-1]
+        rows.append(f"  {name:<24}{len(changes):>6}{low[0]:>+9.4f} {low[1]:<16}{high[0]:>+9.4f} {high[1]}")
+        if low[0] < -optimism:
+            failures.append(f"{label}: {name} is {-low[0]:.4f} ns optimistic at {low[1]}")
+        if high[0] > pessimism:
+            failures.append(f"{label}: {name} is {high[0]:.4f} ns pessimistic at {high[1]}")
+    print(f"{label}, positive where the view is pessimistic\n"
+          f"  {'arc':<24}{'ports':>6}{'least':>9} {'at':<16}{'most':>9} at")
     print("\n".join(rows))
     return failures
 
@@ -137,28 +161,32 @@ def summary(label, view, other, tolerance):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--sdc", required=True, help="the hand-off SDC")
+    parser.add_argument("--sdc", required=True, help="the hand-off SDC of the corner")
     parser.add_argument("--view", required=True, help="slacks of the top that holds the Liberty view")
     parser.add_argument("--flat", required=True, help="slacks of the flat block under the hand-off SDC")
-    parser.add_argument("--signoff", help="sign-off's timing folder of the mode and corner")
+    parser.add_argument("--signoff", required=True, help="sign-off's timing folder of the mode and corner")
     parser.add_argument("--skip", nargs="*", default=[], help="ports left out, with the reason given where run")
     parser.add_argument("--tolerance", type=float, required=True, help="ns, view against flat")
+    parser.add_argument("--guard-band", type=float, required=True, help="ns, added to the setup and hold arcs")
+    parser.add_argument("--signoff-bounds", type=float, nargs=2, required=True, metavar=("OPTIMISM", "PESSIMISM"),
+                        help="ns, view against sign-off")
     arguments = parser.parse_args()
+    optimism, pessimism = arguments.signoff_bounds
     try:
         clocks, delays = read_sdc(arguments.sdc)
         skip = set(arguments.skip)
         view = arcs_of(read_slack_table(arguments.view), clocks, delays, {}, skip)
         flat = arcs_of(read_slack_table(arguments.flat), clocks, delays, {}, skip)
-        missing = sorted(key for key in flat if key not in view)
+        signoff_slacks, references = read_signoff(arguments.signoff)
+        signoff_clocks, signoff_delays = read_sdc(Path(arguments.signoff) / "effective.sdc")
+        signoff = arcs_of(signoff_slacks, signoff_clocks, signoff_delays, references, skip)
         failures = [f"{port}: no {ARCS[(direction, check)]} arc in the view"
-                    for port, direction, check in missing]
-        failures += summary(f"{arguments.corner}: view against the flat block (ns)", view, flat,
-                            arguments.tolerance)
-        if arguments.signoff:
-            signoff_slacks, references = read_signoff(arguments.signoff)
-            signoff_clocks, signoff_delays = read_sdc(Path(arguments.signoff) / "effective.sdc")
-            signoff = arcs_of(signoff_slacks, signoff_clocks, signoff_delays, references, skip)
-            summary(f"{arguments.corner}: view against sign-off (ns), not judged", view, signoff, None)
+                    for port, direction, check in sorted(set(flat) | set(signoff))
+                    if (port, direction, check) not in view]
+        failures += summary(f"{arguments.corner}: view less its guard band against the flat block (ns)",
+                            view, flat, arguments.tolerance, arguments.guard_band)
+        failures += signoff_summary(f"{arguments.corner}: view against sign-off (ns)", view, signoff,
+                                    optimism, pessimism)
     except (CheckError, OSError, ValueError, KeyError, StopIteration) as error:
         print(f"VIEW LIBERTY FAIL {arguments.corner}: {error}")
         return 1
@@ -167,7 +195,9 @@ def main():
     if failures:
         print(f"VIEW LIBERTY FAIL {arguments.corner}: {len(failures)} faults")
         return 1
-    print(f"VIEW LIBERTY PASS {arguments.corner}: every arc within {arguments.tolerance} ns of the flat block")
+    print(f"VIEW LIBERTY PASS {arguments.corner}: every arc within {arguments.tolerance} ns of the flat block "
+          f"with the {arguments.guard_band} ns guard band, "
+          f"and at most {optimism} ns optimistic and {pessimism} ns pessimistic against sign-off")
     return 0
 
 

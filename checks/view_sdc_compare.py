@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-# Slacks of the routed block under the hand-off SDC against those under the project's own
+# Slacks of the routed block under the hand-off SDC of each corner against those under the
+# project's own
 
 import argparse
 import sys
 from pathlib import Path
-
-# The hand-off numbers hold for setup at the slow corner and hold at the fast one.
-JUDGED = {("setup", "slow"), ("hold", "fast")}
 
 # The delays are rounded to 1 ps on the pessimistic side, the reports to 0.1 ps, and the
 # register that at_mean_arrival picks may differ between timers by a ps or so.
@@ -59,14 +57,11 @@ def compare(project, hand_off, mode):
     for key in sorted(k for k in project if k[0] == "group" and k in hand_off):
         _, name, check, corner = key
         before, after = project[key][1], hand_off[key][1]
-        judged = (check, corner) in JUDGED
         if before is None or after is None:
             change, result = "", "same" if before == after else "FAIL"
         else:
             change = f"{after - before:+.4f}"
             result = verdict(after - before, -OUTPUT_CREDIT_NS)
-        if not judged:
-            result = "not judged"
         print(f"  {name:<14}{check:<7}{corner:<7}{slack_text(before):>10}{slack_text(after):>10}"
               f"{change:>9}  {result}")
         if result == "FAIL":
@@ -89,8 +84,6 @@ def compare(project, hand_off, mode):
         slot = (direction, check, corner)
         if slot not in widest or abs(change) > abs(widest[slot][1]):
             widest[slot] = (name, change)
-        if (check, corner) not in JUDGED:
-            continue
         low = -OUTPUT_CREDIT_NS if direction == "output" else -SAME_NS
         if verdict(change, low) == "FAIL":
             failures.append(f"port {name} {check} {corner}: {before:.4f} under the project's SDC, "
@@ -98,8 +91,7 @@ def compare(project, hand_off, mode):
 
     print(f"{mode}: largest change of a port's slack (ns), {len(untimed)} ports untimed under both")
     for (direction, check, corner), (name, change) in sorted(widest.items()):
-        judged = "judged" if (check, corner) in JUDGED else "not judged"
-        print(f"  {direction:<7}{check:<6}{corner:<5}{change:+.4f} at {name} ({judged})")
+        print(f"  {direction:<7}{check:<6}{corner:<5}{change:+.4f} at {name}")
     return failures
 
 
@@ -107,7 +99,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True)
     parser.add_argument("--project", nargs="+", required=True, help="slack tables, one a corner")
-    parser.add_argument("--hand-off", nargs="+", required=True, help="slack tables, one a corner")
+    parser.add_argument("--hand-off", nargs="+", required=True,
+                        help="slack tables, one a corner, each under that corner's hand-off SDC")
     arguments = parser.parse_args()
     try:
         project, hand_off = {}, {}
@@ -115,9 +108,10 @@ def main():
             project.update(read_table(path))
         for path in arguments.hand_off:
             hand_off.update(read_table(path))
-        corners = {key[3] for key in project}
-        if corners != {"slow", "fast"}:
-            raise CheckError(f"the project's tables cover {sorted(corners)}, not slow and fast")
+        for label, rows in (("project's", project), ("hand-off", hand_off)):
+            corners = {key[3] for key in rows}
+            if corners != {"slow", "fast"}:
+                raise CheckError(f"the {label} tables cover {sorted(corners)}, not slow and fast")
         failures = compare(project, hand_off, arguments.mode)
     except (CheckError, OSError, ValueError) as error:
         print(f"VIEW SDC FAIL {arguments.mode}: {error}")

@@ -44,6 +44,14 @@ if {[info exists ::env(VIEW_SPEF)]} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# The model carries the block's own derates, so the top's derates stay off it, as the chip's must
+if {[info exists ::env(VIEW_MODEL)]} {
+    set blocks [get_cells -filter "ref_name == vaa_top" *]
+    if {![llength $blocks]} { error "$::env(VIEW_TOP) holds no instance of vaa_top" }
+    set_timing_derate -cell_delay -early 1.0 $blocks
+    set_timing_derate -cell_delay -late 1.0 $blocks
+}
+
 proc slack_text {value} {
     if {![string is double -strict $value] || abs($value) > 1e20} { return none }
     format %.4f $value

@@ -185,8 +185,8 @@ puts "routes: $routed nets routed from the die edge to the block, $markers DRC m
 # Each data input needs a setup and a hold arc and each output a clock-to-output arc, from
 # the clock that the hand-off SDC gives it. Two inputs go without: paddr[1:0] is read by no
 # register, since APB's byte offset is ignored. scan_en and test_mode are held at 0 in
-# functional mode, so the view has no arcs for them, and each reset has only the setup
-# arc of its 4 ns bound.
+# functional mode, so the view has no arcs for them. The resets are asynchronous and
+# synchronized inside the block, so they must have no arc at all, only their capacitance.
 set clock_of {}
 set file [open $::env(VIEW_SDC)]
 foreach line [split [read $file] "\n"] {
@@ -205,6 +205,11 @@ foreach cell [get_lib_cells */vaa_top] {
     set library [get_name [$cell liberty_library]]
     set arcs {}
     foreach arc_set [$cell timing_arc_sets] {
+        foreach end [list [$arc_set from] [$arc_set to]] {
+            if {$end ne "NULL" && [get_name $end] in $resets} {
+                fail "[get_name $end] has a [$arc_set role] arc in $library, and the resets carry none"
+            }
+        }
         if {[$arc_set from] eq "NULL" || ![dict exists $roles [$arc_set role]]} continue
         set kind [dict get $roles [$arc_set role]]
         dict set arcs [get_name [$arc_set to]] $kind [get_name [$arc_set from]] 1
@@ -218,8 +223,10 @@ foreach cell [get_lib_cells */vaa_top] {
             if {[string match $pattern $name]} { set clock $owner }
         }
         if {$name in $resets} {
-            set needed {setup}
-            set clock [expr {$name eq "rst_core_n" ? "clk_core" : "pclk"}]
+            if {[get_property [get_lib_pins $library/vaa_top/$name] capacitance] <= 0} {
+                fail "$name has no capacitance in $library"
+            }
+            continue
         } elseif {[get_property $port direction] eq "input"} {
             set needed {setup hold}
         } else {

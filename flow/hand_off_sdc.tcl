@@ -1,59 +1,44 @@
-# Hand-off SDC of one mode, with the port budgets resolved to numbers on the routed block
+# Hand-off SDC of one mode and corner, the port budgets resolved to numbers on the routed block
+# Each corner gets a session of its own, as in sign-off, because the register that
+# at_mean_arrival picks depends on the corners that are loaded.
 
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(FLOW_THREADS)
 
-# Clock arrivals at one corner
-# With VIEW_CORNER set, only that corner's arrivals are measured and kept for the SDC. Each
-# corner gets a session of its own, as in sign-off, because the register that
-# at_mean_arrival picks depends on the corners that are loaded.
-if {[info exists ::env(VIEW_CORNER)]} {
-    set corner $::env(VIEW_CORNER)
-    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    set_thread_count $::env(FLOW_THREADS)
-
-    # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
-    set libraries {
-        slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
-              RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
-        fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C
-              RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
-    }
-    foreach library [dict get $libraries $corner] {
-        read_liberty $platform/lib/$library.lib
-    }
-    read_db $::env(FLOW_BUILD)/final.odb
-    read_spef $::env(FLOW_BUILD)/[dict get {slow final.spef fast final_fast.spef} $corner]
-    set ::clock_tree_built 1
-    read_sdc constraints/vaa_$mode.sdc
-
-    set file [open $views/vaa_${mode}_$corner.arrival w]
-    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-        set pin [dict get [at_mean_arrival $clock] -reference_pin]
-        with_output_to_variable text [list report_arrival -digits 6 $pin]
-        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-            error "no rising arrival of $clock at [get_full_name $pin]"
-        }
-        puts $file [list $clock [mean_clock_arrival $clock] [get_full_name $pin] $early $late]
-    }
-    close $file
-    exit
+# The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
+set libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
+          RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C
+          RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
 }
+foreach library [dict get $libraries $corner] {
+    read_liberty $platform/lib/$library.lib
+}
+read_db $::env(FLOW_BUILD)/final.odb
+read_spef $::env(FLOW_BUILD)/[dict get {slow final.spef fast final_fast.spef} $corner]
+set ::clock_tree_built 1
+read_sdc constraints/vaa_$mode.sdc
 
-# Arrivals of both corners, by clock
-foreach corner {slow fast} {
-    set file [open $views/vaa_${mode}_$corner.arrival]
-    foreach line [split [string trim [read $file]] "\n"] {
-        lassign $line clock mean pin early late
-        dict set arrivals $clock $corner [dict create mean $mean pin $pin early $early late $late]
+# Clock arrivals at the reference registers
+set arrivals {}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set pin [dict get [at_mean_arrival $clock] -reference_pin]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
     }
-    close $file
+    dict set arrivals $clock [dict create mean [mean_clock_arrival $clock] pin [get_full_name $pin] \
+        early $early late $late]
 }
 
 # Port delays
 # The timer counts an input's -max from the late arrival at its reference register and its
-# -min from the early one, an output's the other way round. Setup takes the slow corner and
-# hold the fast one, where each binds, and every number is rounded to the pessimistic side.
+# -min from the early one, an output's the other way round. Every number is rounded to the
+# pessimistic side.
 proc resolved_delay {command words arrival} {
     set at [lsearch -regexp $words {^-m(ax|in)$}]
     if {$at < 0} { error "$command without -max or -min: $words" }
@@ -61,21 +46,17 @@ proc resolved_delay {command words arrival} {
     set budget [lindex $words $at+1]
     set input [expr {$command eq "set_input_delay"}]
     set late [expr {($side eq "-max") == $input}]
-    set corner [expr {$side eq "-max" ? "slow" : "fast"}]
-    set time [dict get $arrival $corner [expr {$late ? "late" : "early"}]]
+    set time [dict get $arrival [expr {$late ? "late" : "early"}]]
     set delay [expr {$input ? $budget + $time : $budget - $time}]
     set delay [expr {($side eq "-max" ? ceil($delay * 1000) : floor($delay * 1000)) / 1000.0}]
     lreplace $words $at+1 $at+1 [format %.3f $delay]
 }
 
 proc arrival_comments {clock arrival} {
-    set lines [list [format "# %s: mean arrival at the port registers %.3f ns slow, %.3f ns fast" \
-        $clock [dict get $arrival slow mean] [dict get $arrival fast mean]]]
-    foreach corner {slow fast} side {-max -min} {
-        lappend lines [format "# %s at the %s corner from %s, early %.3f ns, late %.3f ns" $side $corner \
-            [dict get $arrival $corner pin] [dict get $arrival $corner early] [dict get $arrival $corner late]]
-    }
-    return $lines
+    list [format "# %s: mean arrival at the port registers %.3f ns at the %s corner" \
+            $clock [dict get $arrival mean] $::corner] \
+        [format "# reference %s, early %.3f ns, late %.3f ns" \
+            [dict get $arrival pin] [dict get $arrival early] [dict get $arrival late]]
 }
 
 # Inlined constraints
@@ -138,7 +119,7 @@ foreach line [expand constraints/vaa_$mode.sdc] {
     if {$line eq "" && [lindex $lines end] eq ""} continue
     lappend lines $line
 }
-set file [open $views/vaa_$mode.sdc w]
-puts $file "# Generated by make views from the $mode constraints and the routed block"
+set file [open $views/vaa_${mode}_$corner.sdc w]
+puts $file "# Generated by make views from the $mode constraints and the routed block at the $corner corner"
 puts $file [join $lines "\n"]
 close $file

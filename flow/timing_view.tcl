@@ -4,7 +4,6 @@
 
 set corner $::env(VIEW_CORNER)
 set build $::env(FLOW_BUILD)
-set views $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
 
@@ -21,7 +20,13 @@ foreach library [dict get $libraries $corner] {
 read_db $build/final.odb
 read_spef $build/[dict get {slow final.spef fast final_fast.spef} $corner]
 
-# The hand-off SDC without its driving cells, which would count into every arc
-read_sdc $views/vaa_func_view.sdc
+# The corner's hand-off SDC without its driving cells, which would count into every arc
+read_sdc $::env(VIEW_SDC)
+
+# Both resets are asynchronous and reach the logic through the synchronizers inside the
+# block, so no clock relates to them outside. A false path takes their arcs out of the
+# model, over the 4 ns bound of the inner wires, and the pins keep their capacitance. The
+# tool ignores set_disable_timing on ports here.
+set_false_path -from [get_ports {rst_core_n presetn}]
 
 write_timing_model -library_name vaa_top_$corner $::env(VIEW_OUTPUT)

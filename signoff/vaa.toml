@@ -192,12 +192,20 @@ committed = "views/vaa_top_fast.lib"
 built = "build/views/vaa_top_fast.lib"
 
 [[rebuilt]]
-committed = "views/vaa_func.sdc"
-built = "build/views/vaa_func.sdc"
+committed = "views/vaa_func_slow.sdc"
+built = "build/views/vaa_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/vaa_shift.sdc"
-built = "build/views/vaa_shift.sdc"
+committed = "views/vaa_func_fast.sdc"
+built = "build/views/vaa_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/vaa_shift_slow.sdc"
+built = "build/views/vaa_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/vaa_shift_fast.sdc"
+built = "build/views/vaa_shift_fast.sdc"
 
 [[rebuilt]]
 committed = "views/vaa.pins"
