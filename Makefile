@@ -134,7 +134,7 @@ include flow/views.mk
 # typical and fast corners for the supply checks. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
-              check-grid-current check-supply check-views check-selftest selftest-views
+              check-grid-current check-supply check-top-metal check-views check-selftest selftest-views
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR)

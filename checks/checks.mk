@@ -28,9 +28,9 @@ GRID_CURRENT_CHECK = timeout 600 $(CHECK_PYTHON) checks/grid_current_check.py \
 SUPPLY_CHECK = timeout 600 $(CHECK_PYTHON) checks/supply_figures.py --def $(GRID_LAYOUT)
 
 .PHONY: check-floorplan check-reset-fanin check-ready-fanout check-grid-current check-clock-tree \
-        check-supply supply-corners supply-typ supply-fast \
+        check-supply supply-corners supply-typ supply-fast check-top-metal \
         check-selftest selftest-floorplan selftest-reset-fanin selftest-ready-fanout \
-        selftest-grid-current selftest-clock-tree selftest-supply
+        selftest-grid-current selftest-clock-tree selftest-supply selftest-top-metal
 
 check-floorplan:
 	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) --pins flow/vaa.pins
@@ -75,6 +75,52 @@ check-clock-tree:
 	cd $(CHECK_DIR)/clock && CLOCK_DEF=$(abspath $(CLOCK_LAYOUT)) CLOCK_SPEF=$(abspath $(CLOCK_PARASITICS)) \
 	  $(CLOCK_TREE_CHECK) > clock.log 2>&1; status=$$?; grep -e '^clock' -e 'CLOCK TREE' clock.log; \
 	  test $$status -eq 0 && grep -q '^CLOCK TREE PASS' clock.log
+
+# Nothing on TopMetal2 or TopVia2 in the filled GDS, the routed DEF and the abstract, which
+# is read as committed and, where it has been built, as built
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TOP_METAL_GDS ?= build/flow/final_filled.gds
+TOP_METAL_DEF ?= build/flow/final.def
+TOP_METAL_CHECK = timeout 600 $(PYTHON_EXE) checks/top_metal_check.py --layer-map $(KIT_LAYER_MAP) \
+    --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
+
+check-top-metal:
+	$(TOP_METAL_CHECK) --gds $(TOP_METAL_GDS) --def $(TOP_METAL_DEF) --lef views/vaa_top.lef \
+	  --built-lef build/views/vaa_top.lef
+
+# Density of the filled block
+# The kit's density deck runs alone on the filled GDS, and the report gives each layer's
+# global density, its lowest and highest window of the kit's grid, and each rule's verdict.
+# The target reads the GDS as it stands and does not build it.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DENSITY_GDS ?= build/flow/final_filled.gds
+DENSITY_DIR := build/density
+DENSITY_THREADS := 4
+DENSITY_RUN = timeout 3600 $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --density_only --mp=1 \
+    --density_thr=$(DENSITY_THREADS) --run_mode=deep --topcell=vaa_top
+DENSITY_NAME = $(basename $(notdir $(DENSITY_GDS)))_vaa_top_density
+DENSITY_RULES := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+                 $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+# TopMetal2 belongs to the top level, so the block's global TopMetal2 minimum must fail at 0%
+DENSITY_EXPECTED_FAIL := TM2.c
+DENSITY_REPORT = timeout 1800 $(PYTHON_EXE) checks/density_report.py --gds $(DENSITY_GDS) \
+    --rules $(DENSITY_RULES) --expect-fail $(DENSITY_EXPECTED_FAIL) --log $(DENSITY_DIR)/$(DENSITY_NAME).log
+
+.PHONY: density selftest-density
+
+# The kit's runner exits with 1 whenever a rule has markers, and TM2.c always has, so its
+# status is left to the report, which fails on a run that did not complete.
+density:
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	$(DENSITY_RUN) --path=$(DENSITY_GDS) --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/run.log 2>&1 || true
+	$(DENSITY_REPORT) --report $(DENSITY_DIR)/$(DENSITY_NAME).lyrdb | tee $(DENSITY_DIR)/density.txt
+
+# The report of the last density run with one M2Fil.h window marker added
+selftest-density:
+	@mkdir -p $(SELFTEST_DIR)
+	$(CHECK_PYTHON) checks/make_bad_inputs.py density $(DENSITY_DIR)/$(DENSITY_NAME).lyrdb $(SELFTEST_DIR)/density.lyrdb M2Fil.h
+	$(call expect_failure,density,$(DENSITY_REPORT) --report $(SELFTEST_DIR)/density.lyrdb,FAIL  M2Fil.h fails)
 
 # Self-test: each check must fail on a bad input of its own, with the expected message.
 # Arguments: name, command, message.
@@ -123,6 +169,15 @@ selftest-supply:
 selftest-clock-tree:
 	@mkdir -p $(SELFTEST_DIR)/clock
 	$(call expect_failure,clock_tree,(cd $(SELFTEST_DIR)/clock && CLOCK_DEF=$(abspath $(CHECK_LAYOUT)) CLOCK_SPEF= $(CLOCK_TREE_CHECK)),clock clk_core: FAIL)
+
+# A filled GDS with one TopMetal2 rectangle in its top cell, and an abstract with one
+# TopMetal2 obstruction. It needs the routed block, so it runs with the views' self-test.
+selftest-top-metal:
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON_EXE) checks/view_bad_inputs.py gds $(TOP_METAL_GDS) $(SELFTEST_DIR)/top_metal.gds $(KIT_LAYER_MAP)
+	$(PYTHON_EXE) checks/view_bad_inputs.py obstruction views/vaa_top.lef $(SELFTEST_DIR)/top_metal.lef
+	$(call expect_failure,top_metal_gds,$(TOP_METAL_CHECK) --gds $(SELFTEST_DIR)/top_metal.gds,FAIL  GDS .*: 1 TopMetal2 shape in cell vaa_top)
+	$(call expect_failure,top_metal_lef,$(TOP_METAL_CHECK) --lef $(SELFTEST_DIR)/top_metal.lef,FAIL  LEF .*: 1 TopMetal2 or TopVia2 obstruction)
 
 # Hand-off views
 # The text views as committed, read back against the routed block and into an empty top.
@@ -209,17 +264,17 @@ check-view-top:
 	@$(VIEW_MAKE_WRAPPER)
 	$(call VIEW_TOP_CHECK,$(VIEW_TEXT_DIR)/vaa_top.lef,$(VIEW_TEXT_DIR)/vaa_top_slow.lib,$(VIEW_CHECK_DIR)/top) \
 	  > $(VIEW_CHECK_DIR)/top/top.log 2>&1; status=$$?; \
-	grep -e '^top pins' -e '^supply' -e '^routes' -e '^arcs' -e '^FAIL' -e 'VIEW TOP' $(VIEW_CHECK_DIR)/top/top.log; \
+	grep -e '^top pins' -e '^supply' -e '^crossing' -e '^routes' -e '^arcs' -e '^FAIL' -e 'VIEW TOP' $(VIEW_CHECK_DIR)/top/top.log; \
 	test $$status -eq 0 && grep -q '^VIEW TOP PASS' $(VIEW_CHECK_DIR)/top/top.log
 
 # Self-test: hand-off SDCs of both corners with the cube write stream's late input delay
-# 0.2 ns short, a LEF with one pin 10 um inside the block, a LEF whose TopMetal2 obstruction
-# closes a strap corridor, and slow Liberty views without one setup arc, with a setup arc on
-# a reset, and with clock-to-output arcs that lack their derates. Each check's good tables
-# are timed again beside the bad ones.
+# 0.2 ns short, a LEF with one pin 10 um inside the block, a LEF with a TopMetal2
+# obstruction across the block between the first two bands of supply pins, and slow Liberty
+# views without one setup arc, with a setup arc on a reset, and with clock-to-output arcs
+# that lack their derates. Each check's good tables are timed again beside the bad ones.
 VIEW_BAD = $(SELFTEST_DIR)/views
 
-selftest-views:
+selftest-views: selftest-top-metal
 	@$(VIEW_MAKE_WRAPPER) && mkdir -p $(VIEW_BAD) && rm -f $(VIEW_BAD)/*.tsv
 	for corner in slow fast; do \
 	  $(CHECK_PYTHON) checks/view_bad_inputs.py sdc $(VIEW_TEXT_DIR)/vaa_func_$$corner.sdc $(VIEW_BAD)/vaa_func_$$corner.sdc \
@@ -230,7 +285,7 @@ selftest-views:
 	$(CHECK_PYTHON) checks/view_bad_inputs.py reset $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow_reset.lib \
 	  rst_core_n det_valid
 	$(CHECK_PYTHON) checks/view_bad_inputs.py derates $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow_derates.lib
-	$(CHECK_PYTHON) checks/view_bad_inputs.py corridor $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top_closed.lef
+	$(CHECK_PYTHON) checks/view_bad_inputs.py obstruction $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top_obstructed.lef
 	for corner in slow fast; do \
 	  $(call VIEW_FLAT_SLACKS,constraints/vaa_func.sdc,$$corner,$(VIEW_BAD)/project_$$corner.tsv) || exit 1; \
 	  $(call VIEW_FLAT_SLACKS,$(VIEW_BAD)/vaa_func_$$corner.sdc,$$corner,$(VIEW_BAD)/bad_$$corner.tsv) || exit 1; \
@@ -241,10 +296,11 @@ selftest-views:
 	$(call expect_failure,view_sdc_slow,$(call VIEW_SDC_COMPARE,func,$(VIEW_BAD)/project_slow.tsv $(VIEW_BAD)/project_fast.tsv,$(VIEW_BAD)/bad_slow.tsv $(VIEW_BAD)/bad_fast.tsv),FAIL  port cw_.* setup slow: )
 	$(call expect_failure,view_sdc_fast,$(call VIEW_SDC_COMPARE,func,$(VIEW_BAD)/project_slow.tsv $(VIEW_BAD)/project_fast.tsv,$(VIEW_BAD)/bad_slow.tsv $(VIEW_BAD)/bad_fast.tsv),FAIL  port cw_.* setup fast: )
 	$(call expect_failure,view_lef,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top.lef,FAIL  pin cw_data\[7\] lies 10 um inside)
-	$(call expect_failure,view_lef_corridor,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top_closed.lef,closes the strap corridor over VDD)
+	$(call expect_failure,view_lef_obstruction,$(VIEW_LEF_CHECK) --lef $(VIEW_BAD)/vaa_top_obstructed.lef,FAIL  1 obstruction on TopMetal2)
 	$(call expect_failure,view_liberty,$(call VIEW_LIB_COMPARE,slow,$(VIEW_BAD)/view_slow.tsv,$(VIEW_BAD)/flat_slow.tsv),det_valid: no setup arc in the view)
 	$(call expect_failure,view_liberty_signoff,$(call VIEW_LIB_COMPARE,slow,$(VIEW_BAD)/view_derates_slow.tsv,$(VIEW_BAD)/flat_slow.tsv),view against sign-off (ns): clock-to-output. early is [0-9.]* ns optimistic)
 	$(call expect_failure,view_top_lef,$(call VIEW_TOP_CHECK,$(VIEW_BAD)/vaa_top.lef,$(VIEW_TEXT_DIR)/vaa_top_slow.lib,$(VIEW_BAD)/lef),No access point for u_block/cw_data\[7\])
+	$(call expect_failure,view_top_obstruction,$(call VIEW_TOP_CHECK,$(VIEW_BAD)/vaa_top_obstructed.lef,$(VIEW_TEXT_DIR)/vaa_top_slow.lib,$(VIEW_BAD)/obstructed),FAIL  crossing: the global router finds no TopMetal2 route)
 	$(call expect_failure,view_top_liberty,$(call VIEW_TOP_CHECK,$(VIEW_TEXT_DIR)/vaa_top.lef,$(VIEW_BAD)/vaa_top_slow.lib,$(VIEW_BAD)/lib),FAIL  det_valid has no setup arc from clk_core)
 	$(call expect_failure,view_top_reset,$(call VIEW_TOP_CHECK,$(VIEW_TEXT_DIR)/vaa_top.lef,$(VIEW_BAD)/vaa_top_slow_reset.lib,$(VIEW_BAD)/reset),FAIL  rst_core_n has a setup arc in vaa_top_slow)
 	@echo "selftest: every view check failed on its bad input"

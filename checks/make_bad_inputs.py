@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# Copies of a netlist or of the RTL with one planted fault, for the checks' self-test
+# Copies of a netlist, of the RTL or of a density report with one planted fault, for the
+# checks' self-test
 
 import re
 import shutil
 import sys
+import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 import design
@@ -78,6 +80,30 @@ def count_without_reset(rtl, output):
     print(f"{stage}: count_lag keeps its value through reset")
 
 
+def density_marker(report, output, rule):
+    """One window marker of the rule added to the density run's marker database"""
+    try:
+        tree = ElementTree.parse(report)
+    except (OSError, ElementTree.ParseError) as error:
+        raise design.CheckError(f"cannot read {report}: {error}")
+    root = tree.getroot()
+    categories, items, cell = root.find("categories"), root.find("items"), root.findtext("top-cell")
+    if categories is None or items is None or not cell:
+        raise design.CheckError(f"{report} has no categories, items or top cell")
+    if rule not in [category.findtext("name") for category in categories]:
+        category = ElementTree.SubElement(categories, "category")
+        ElementTree.SubElement(category, "name").text = rule
+        ElementTree.SubElement(category, "description").text = f"{rule}: planted window marker"
+        ElementTree.SubElement(category, "categories")
+    item = ElementTree.SubElement(items, "item")
+    ElementTree.SubElement(item, "category").text = f"'{rule}'"
+    ElementTree.SubElement(item, "cell").text = cell
+    values = ElementTree.SubElement(item, "values")
+    ElementTree.SubElement(values, "value").text = "polygon: (0,0;0,800;800,800;800,0)"
+    tree.write(output, encoding="utf-8", xml_declaration=True)
+    print(f"{output}: one {rule} marker added")
+
+
 if __name__ == "__main__":
     try:
         if sys.argv[1] == "scan":
@@ -88,9 +114,12 @@ if __name__ == "__main__":
             stall_from_port(*sys.argv[2:4])
         elif sys.argv[1] == "rtl":
             count_without_reset(*sys.argv[2:4])
+        elif sys.argv[1] == "density":
+            density_marker(*sys.argv[2:5])
         else:
             raise design.CheckError(f"no fault named {sys.argv[1]}")
     except (design.CheckError, IndexError, TypeError, StopIteration) as error:
         print(f"bad inputs: {error}")
-        print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | ready NETLIST OUT | rtl RTL_DIR OUT_DIR")
+        print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | ready NETLIST OUT | "
+              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE")
         sys.exit(1)

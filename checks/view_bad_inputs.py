@@ -40,21 +40,43 @@ def buried_pin(lef, output, pin):
     print(f"{pin}: moved from ({rects[0].group(1)}, {rects[0].group(2)}) to ({x0:g}, {y0:g})")
 
 
-def closed_corridor(lef, output):
-    """The first TopMetal2 obstruction grown over the first supply strap corridor"""
+def top_obstruction(lef, output):
+    """One TopMetal2 obstruction across the block, between the first two bands of supply pins"""
     text = Path(lef).read_text()
-    layer = re.search(r"^    LAYER TopMetal2 ;\n((?:\s+RECT [^\n]*\n)+)", text, re.M)
-    if not layer:
-        raise BadInputError(f"{lef} has no TopMetal2 obstruction")
-    rects = list(re.finditer(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", layer.group(1)))
-    if len(rects) < 2:
-        raise BadInputError(f"{lef} has fewer than two TopMetal2 obstructions")
-    x0, y0, x1, _ = map(float, rects[0].groups())
-    top = float(rects[1].group(2))
-    grown = f"RECT  {x0:g} {y0:g} {x1:g} {top:g} ;"
-    start = layer.start(1) + rects[0].start()
-    Path(output).write_text(text[:start] + grown + text[layer.start(1) + rects[0].end():])
-    print(f"TopMetal2 obstruction grown to y = {top:g} um, over the first corridor")
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    bands = set()
+    for pin in re.finditer(r"^  PIN (VDD|VSS)\n(.*?)^  END \1\n", text, re.S | re.M):
+        for rect in re.finditer(r"RECT\s+[-\d.]+ ([-\d.]+) [-\d.]+ ([-\d.]+) ;", pin.group(2)):
+            bands.add((float(rect.group(1)), float(rect.group(2))))
+    end = text.find("\n  END\nEND ")
+    if size is None or len(bands) < 2 or end < 0:
+        raise BadInputError(f"{lef} has no size, no two bands of supply pins or no obstructions")
+    first, second = sorted(bands)[:2]
+    bottom, top = first[1] + 5, second[0] - 5
+    rect = f"    LAYER TopMetal2 ;\n     RECT  0 {bottom:g} {size.group(1)} {top:g} ;"
+    Path(output).write_text(text[:end + 1] + rect + text[end:])
+    print(f"TopMetal2 obstruction across the block from y = {bottom:g} to {top:g} um")
+
+
+def top_metal_shape(gds, output, layer_map):
+    """One TopMetal2 rectangle of 10 x 10 um in the middle of the top cell"""
+    import klayout.db as db
+
+    drawn = None
+    for line in Path(layer_map).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) == 4 and words[0] == "TopMetal2" and "NET" in words[1].split(","):
+            drawn = (int(words[2]), int(words[3]))
+    if drawn is None:
+        raise BadInputError(f"{layer_map} gives no drawn layer for TopMetal2")
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    centre = top.bbox().center()
+    half = int(round(5.0 / layout.dbu))
+    top.shapes(layout.layer(*drawn)).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    layout.write(output)
+    print(f"TopMetal2 ({drawn[0]}/{drawn[1]}) rectangle added in {top.name} at {centre.to_dtype(layout.dbu)} um")
 
 
 def dropped_arc(liberty, output, pin):
@@ -112,12 +134,12 @@ def outputs_without_derates(liberty, output):
 
 
 if __name__ == "__main__":
-    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc, "corridor": closed_corridor,
-              "reset": reset_arc, "derates": outputs_without_derates}
+    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc, "obstruction": top_obstruction,
+              "gds": top_metal_shape, "reset": reset_arc, "derates": outputs_without_derates}
     try:
         faults[sys.argv[1]](*sys.argv[2:])
-    except (BadInputError, OSError, KeyError, IndexError, TypeError) as error:
+    except (BadInputError, OSError, KeyError, IndexError, TypeError, RuntimeError) as error:
         print(f"bad inputs: {error}")
         print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | liberty LIB OUT PIN | "
-              "corridor LEF OUT | reset LIB OUT RESET PIN | derates LIB OUT")
+              "obstruction LEF OUT | gds GDS OUT MAP | reset LIB OUT RESET PIN | derates LIB OUT")
         sys.exit(1)

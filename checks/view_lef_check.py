@@ -10,11 +10,14 @@ from pathlib import Path
 SAME_UM = 0.005
 SUPPLY_LAYER = "TopMetal1"
 TOP_LAYERS = {"TopVia2", "TopMetal2"}
-STRAP_SPACE_UM = 5.0
 
 
 class CheckError(Exception):
     pass
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
 
 def read_abstract(path, macro):
@@ -166,22 +169,11 @@ def check(arguments):
             faults.append(f"{name} has shapes on {', '.join(layers) or 'no layer'}, not only {SUPPLY_LAYER}")
     faults += [f"pin {name} is on {layer}, which belongs to the top" for name, entry in pins.items()
                for layer in {shape[0] for shape in entry["shapes"]} & TOP_LAYERS]
-    # TopMetal2 may be closed over the block's fill, but never within the kit's 5 um spacing
-    # of wide lines above or below a supply pin, where the chip's strap must run.
-    faults += [f"an obstruction on {layer}, which belongs to the top" for layer in sorted(obstructions)
-               if layer in TOP_LAYERS and layer != "TopMetal2"]
-    for name, entry in sorted(supplies.items()):
-        for _, x0, y0, x1, y1 in entry["shapes"]:
-            for ox0, oy0, ox1, oy1 in obstructions.get("TopMetal2", []):
-                if ox0 < x1 and x0 < ox1 and oy0 < y1 + STRAP_SPACE_UM and y0 - STRAP_SPACE_UM < oy1:
-                    faults.append(f"a TopMetal2 obstruction ({ox0:g}, {oy0:g}) to ({ox1:g}, {oy1:g}) "
-                                  f"closes the strap corridor over {name} at y = {y0:g} um")
-                    break
+    faults += [f"{plural(len(obstructions[layer]), 'obstruction')} on {layer}, which belongs to the top"
+               for layer in sorted(obstructions) if layer in TOP_LAYERS]
 
     print(f"LEF {arguments.lef}: {arguments.macro} {size[0]} x {size[1]} um, "
           f"obstructions on {', '.join(sorted(obstructions)) or 'no layer'}")
-    if "TopMetal2" in obstructions:
-        print(f"  TopMetal2 closed in {len(obstructions['TopMetal2'])} bands, open over every supply pin")
     for side in ("south", "west"):
         layers = sorted({signals[name]["shapes"][0][0] for _, name in placed[side]})
         print(f"  {side:<6}{len(placed[side]):>4} pins on {', '.join(layers)}")
@@ -208,7 +200,7 @@ def main():
     if faults:
         print(f"VIEW LEF FAIL: {len(faults)} faults")
         return 1
-    print("VIEW LEF PASS: pins as in the pin file and the netlist, TopMetal2 open over every supply pin")
+    print("VIEW LEF PASS: pins as in the pin file and the netlist, nothing on TopMetal2 or TopVia2")
     return 0
 
 

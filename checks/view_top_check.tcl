@@ -152,6 +152,34 @@ foreach mterm [$master getMTerms] {
 }
 puts "supply: $shapes TopMetal1 shapes of the block, [llength [dict get $vias VDD]] VDD and [llength [dict get $vias VSS]] VSS vias from TopMetal2"
 
+# TopMetal2 crossing
+# The top routes its own signals on TopMetal2 over the block. The router keeps its design
+# from one run to the next within a session, so the crossing is routed in a session of its
+# own, on a copy of this top with its straps, before the signal routes below.
+write_db $reports/top_straps.odb
+set crossing_log $reports/crossing.log
+set crossing_status [catch {
+    exec env VIEW_CROSSING_DB=$reports/top_straps.odb VIEW_REPORTS=$reports \
+        openroad -no_splash -exit -threads 2 [file join [file dirname [info script]] view_top_crossing.tcl] \
+        > $crossing_log 2>@1
+}]
+set file [open $crossing_log]
+set crossing_lines [regexp -all -inline -line {^(?:crossing|FAIL  crossing).*$} [read $file]]
+close $file
+foreach line $crossing_lines {
+    if {[string match "FAIL  *" $line]} {
+        fail [string range $line 6 end]
+    } else {
+        puts $line
+    }
+}
+if {$crossing_status && ![string match "*FAIL*" $crossing_lines]} {
+    fail "crossing: the routing session stops ($crossing_log)"
+}
+if {[llength $crossing_lines] == 0} {
+    fail "crossing: no result in $crossing_log"
+}
+
 # Signal routes
 # A pin that the router cannot reach stops it or leaves a net without wires or with a DRC
 # marker, and each of those fails the check.

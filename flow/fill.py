@@ -44,27 +44,12 @@ cells = db.Region(outlines)
 cells.merge()
 cells.transform(to_scratch)
 
-# Corridors for the chip's TopMetal2 supply straps
-# The chip runs its straps east to west over the block's TopMetal1 supply pins, so no
-# TopMetal2 fill goes within 10 um of a pin's band across the whole die. That leaves room
-# for straps up to 20 um wide at the kit's 5 um spacing of wide lines.
-supply_pins = db.Region(top.begin_shapes_rec(layout.layer(126, 2)))
-if supply_pins.is_empty():
-    sys.exit("no TopMetal1 supply pins in the GDS")
-corridors = db.Region()
-for pin in supply_pins.each():
-    band = pin.bbox()
-    corridors.insert(db.Box(die.left, band.bottom, die.right, band.top))
-corridors.merge()
-corridors.transform(to_scratch)
-corridors.size(0, grid(10.0))
-
 # Fill layers
 #
 # Each plan gives the fill boxes tried in turn (um), the space between fill shapes, the space
 # from the die edge and from the SRAMs, and the space to each drawn layer. Activ fill also
-# stays clear of every cell outline, and TopMetal2 fill of the chip's strap corridors.
-# GatPoly is dense enough without fill.
+# stays clear of every cell outline. GatPoly is dense enough without fill, and TopMetal2
+# belongs to the top level, which runs its supply straps and signals there.
 #
 # Metal fill keeps 0.6 or 1 um from drawn metal, more than the kit's 0.42 um (MnFil.c), to
 # hold down the coupling to signal wires. Metal2, Metal3 and Metal5 need the closer space to
@@ -105,16 +90,6 @@ plans = [
         "sram": 2.0,
         "drawn": {(126, 0): 3.0, (126, 2): 3.0, (126, 23): 0.0, (160, 0): 0.0, (26, 0): 4.9},
     },
-    {
-        "name": "TopMetal2",
-        "fill": (134, 22),
-        "boxes": [(10.0, 10.0), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)],
-        "space": 3.0,
-        "edge": 3.0,
-        "sram": 2.0,
-        "corridors": True,
-        "drawn": {(134, 0): 3.0, (134, 2): 3.0, (134, 23): 0.0, (160, 0): 0.0, (26, 0): 4.9},
-    },
 ]
 
 
@@ -152,8 +127,6 @@ for plan in plans:
     blocked = srams.sized(grid(plan["sram"]) - half)
     if "cells" in plan:
         blocked += cells.sized(grid(plan["cells"]) - half + 1)
-    if "corridors" in plan:
-        blocked += corridors.sized(half)
 
     processor = db.TilingProcessor()
     processor.dbu = scratch.dbu

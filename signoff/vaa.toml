@@ -169,6 +169,17 @@ needs = ["build/flow/placed.def"]
 command = "make check-floorplan"
 says = "the flow routes signals on Metal2-TopMetal1"
 
+# TopMetal2 belongs to the top level. Only the fill is drawn again, from the routed GDS, so
+# that no earlier stage runs in the fault's copy.
+[[fault]]
+name = "top_metal_fill_shape"
+patch = "tests/faults/top_metal_fill_shape.patch"
+build = "python3 flow/fill.py build/flow/final.gds build/flow/final_filled.gds"
+needs = ["build/flow/final.gds", "build/flow/final.def", "build/views/vaa_top.lef"]
+command = "make check-top-metal"
+says = "1 TopMetal2 shape in cell vaa_top"
+release = true
+
 # A flop with its scan input left open already stops placement, so the dropped flop
 # keeps its scan input and the chain goes on from the flop before it.
 [[fault]]
