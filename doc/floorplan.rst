@@ -285,18 +285,17 @@ Fill and density
 ----------------
 
 The chip's fill cannot enter the block on the layers that the abstract blocks, so the
-block meets the kit's density rules on its own area. After ``flow/stream.py`` has written
-``final.gds``, ``flow/fill.py`` adds the fill and writes ``final_filled.gds``, which the
-sign-off checks and the chip merges. The fill exists only in the GDS, so the database, the
-DEF and the extracted parasitics stay as routed. The fill shapes lie in the top cell, on
-the kit's fill datatype (22) of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, on the
-5 nm grid.
+block fills those layers itself. After ``flow/stream.py`` has written ``final.gds``,
+``flow/fill.py`` adds the fill and writes ``final_filled.gds``, which the sign-off checks
+and the chip merges. The fill exists only in the GDS, so the database, the DEF and the
+extracted parasitics stay as routed. The fill shapes lie in the top cell, on the kit's
+fill datatype (22) of Activ, Metal1 to Metal5 and TopMetal1, on the 5 nm grid.
+TopMetal2 and TopVia2 belong to the chip, and the block draws nothing on them.
 
 KLayout's fill engine places the fill in tiles of 100 um. In each tile it tries the
 largest box first and fills what is left with smaller ones. Metal fill boxes run from
 5 x 5 um down to 1.2 x 5 um and stand 0.42 um apart. TopMetal1 fill runs from 10 x 10 um
-down to 5 x 5 um, 3 um apart and 3 um from the straps, and TopMetal2 fill the same. The
-kit allows metal fill 0.42 um
+down to 5 x 5 um, 3 um apart and 3 um from the straps. The kit allows metal fill 0.42 um
 from drawn metal, but we keep it 1 um from Metal1 and Metal4 and 0.6 um from Metal2,
 Metal3 and Metal5 to hold down the capacitance on signal wires. At 1 um, Metal2 and
 Metal5 reach only 33.7% and 33.3% of global density, which is why those layers use
@@ -312,6 +311,14 @@ every 8-site fill cell that has fill on both sides, with a 1-site fill cell afte
 fill it replaces, and it decouples the supply. It never stands next to logic, where some
 decap cells break the Metal1 spacing rule M1.b. About 45,000 decap cells go in.
 
+The kit's density rules are global rules of the chip, so the block's sign-off runs its
+DRC without them, and the chip's DRC runs them with the block merged. ``make density``
+runs the kit's density rules alone on the filled block, and ``checks/density_report.py``
+gives each layer's global density and its lowest and highest window on the kit's grid of
+800 um windows (ten windows lie inside the die). Every rule passes except TopMetal2's
+global minimum (TM2.c, 25%), which fails at 0% as it must, because only the chip's own
+TopMetal2 and fill can meet it.
+
 .. list-table::
    :header-rows: 1
 
@@ -319,68 +326,66 @@ decap cells break the Metal1 spacing rule M1.b. About 45,000 decap cells go in.
      - global limit (%)
      - global, no fill (%)
      - global, filled (%)
-     - worst 800 um window, filled (%)
+     - window limit (%)
+     - windows, filled (%)
    * - Activ
      - 35 to 55
      - 33.78
      - 37.45
-     - 36.64
+     - 25 to 65
+     - 36.64 to 37.91
    * - GatPoly
      - at least 15
      - 24.45
      - 24.29
      -
+     -
    * - Metal1
      - 35 to 60
      - 27.31
      - 36.26
-     - 34.96
+     - 25 to 75
+     - 34.96 to 36.73
    * - Metal2
      - 35 to 60
      - 16.01
-     - 37.97
-     - 30.96
+     - 36.42
+     - 25 to 75
+     - 29.60 to 39.82
    * - Metal3
      - 35 to 60
      - 18.91
-     - 38.13
-     - 30.67
+     - 36.79
+     - 25 to 75
+     - 29.44 to 37.57
    * - Metal4
      - 35 to 60
      - 18.90
-     - 43.17
-     - 33.42
+     - 44.21
+     - 25 to 75
+     - 35.44 to 46.06
    * - Metal5
      - 35 to 60
      - 11.74
-     - 37.26
-     - 26.72
+     - 39.45
+     - 25 to 75
+     - 27.98 to 47.52
    * - TopMetal1
      - 25 to 70
      - 5.78
      - 32.14
      -
+     -
    * - TopMetal2
      - 25 to 70
      - 0.00
-     - 32.9
+     - 0.00, the chip's
+     -
      -
 
-The window limits are 25% to 65% for Activ and 25% to 75% for the metals. The Activ,
-GatPoly, Metal1 and TopMetal2 figures of the filled block are from run 012 with its decap
-cells; the other metals are from the same fill on the layout of run 011, measured on the
-kit's own windows.
-
-TopMetal2 belongs to the top level, but the kit's global rule (TM2.c) asks for 25% on the
-block's own area, and the chip cannot fill where the abstract is closed. We therefore fill
-TopMetal2 ourselves everywhere except in corridors that run across the whole die, 10 um
-beyond each band of supply pins above and below. The chip's straps of the integration
-notes (10 um wide, centred on the pin bands) run in those corridors, and a strap up to
-20 um wide still keeps the kit's 5 um spacing of wide lines to the fill. The abstract
-closes TopMetal2 between the corridors and leaves them open (``flow/abstract.tcl``), so the
-chip's router sees the fill and can reach every supply pin, but it cannot route other
-TopMetal2 wires across the block. The eleven corridors of 30 um leave 70% of the die to
-fill, which then stands at 32.9%.
+The filled figures are from run ``014``, and the unfilled ones from the layout of run
+``011``. The window figures come from our report script on the kit's window grid, and
+its global figures agree with the kit's own within 0.01 points.
 
 Sign-off times the routed database, so its timing never sees the capacitance that the
 fill adds to signal wires. The kit's OpenRCX pattern table gives the size of the effect.
@@ -445,11 +450,10 @@ We take a third of the 3% static budget for the block, 12 mV at the typical 1.2 
 add, and the chip's path through pads, package and a grid several millimetres across
 carries the current of every block, so it needs the larger share.
 
-On the workload the block draws 15.65 mA per rail at the typical corner and 14.48 mA at
-the slow one. The slow corner draws less because its lower supply cuts the switching
-power and leakage is small, so the typical current sets the sizes below. Over 29 VDD and
-30 VSS straps that is 0.54 mA a strap on average and 0.72 mA on the worst one (run
-``009``).
+On the workload the block draws 14.7 mA per rail at the slow corner, 15.9 mA at the
+typical one and 17.8 mA at the fast one, where the higher supply raises the switching
+power. Leakage is small even at 125 C (0.06 mW), so the fast corner's current sets the
+sizes below. Over 29 VDD and 30 VSS straps that is 0.6 mA a strap on average.
 
 A TopMetal1 strap has 0.021 ohm/sq over 2.2 um, or 9.5 mohm per um. With crossings of
 one net every 200 um, the worst strap's load of 0.65 uA per um drops r j P^2 / 8 =
@@ -488,44 +492,47 @@ the block's TopMetal2 tracks (offset 2 um, pitch 4 um).
      - 200
      - 150, five on each of 30 straps
 
-The estimate adds up to about 1.1 mV (0.6 mV in the rails and via stacks as measured
-with the straps fed whole, 0.34 mV along the straps and 0.1 mV in the cuts), under a
-tenth of the block's share. The sign-off's IR check feeds the pin areas directly, so
-the cuts come on top of its figures.
+The estimate adds up to about 1.1 mV (0.6 mV in the rails and via stacks, 0.34 mV along
+the straps and 0.1 mV in the cuts), under a tenth of the block's share. The sign-off's IR
+check feeds the pin areas directly, so the cuts come on top of its figures.
+
+The sign-off judges power and drop at the slow corner, where the specification's targets
+stand. ``make supply-corners`` runs the same two checks at the typical and fast corners,
+and ``make check-supply`` (``checks/supply_figures.py``) holds each rail at each corner
+to the block's 1% share and adds up the current that leaves each pin area. The pin
+currents of each rail add up to the current that the power implies, within 0.6%.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - rail
+     - power (mW)
      - current (mA)
-     - drop, straps fed whole
-     - drop, fed at the crossings
-   * - typical
-     - VDD
-     - 15.65
-     - 0.608 mV (0.051%)
-     - 0.643 mV (0.054%)
-   * - typical
-     - VSS
-     - 15.65
-     - 0.625 mV (0.052%)
-     - 0.676 mV (0.056%)
-   * - slow
-     - VDD
-     - 14.48
-     - 0.570 mV (0.053%)
-     - 0.584 mV (0.054%)
-   * - slow
-     - VSS
-     - 14.48
+     - VDD drop
+     - VSS drop
+     - worst chip strap (mA)
+   * - slow, 1.08 V, 125 C
+     - 15.85
+     - 14.7
      - 0.585 mV (0.054%)
-     - 0.633 mV (0.059%)
+     - 0.466 mV (0.043%)
+     - 3.46 (VSS, y = 158 um)
+   * - typical, 1.2 V, 25 C
+     - 19.05
+     - 15.9
+     - 0.630 mV (0.053%)
+     - 0.513 mV (0.043%)
+     - 3.75 (VSS, y = 158 um)
+   * - fast, 1.32 V, -40 C
+     - 23.51
+     - 17.8
+     - 0.678 mV (0.051%)
+     - 0.566 mV (0.043%)
+     - 4.16 (VSS, y = 158 um)
 
-The typical drop with whole straps is from run ``009``. The other figures are from the
-sign-off's power and IR checks at each corner, run on the layout before and after the
-change (run ``011``). Fed at the crossings, the worst grid segment stays the Metal1 rail
-at 9.8% of its DC limit, and no TopMetal1 segment carries more than 0.4% of its limit.
+The figures are from run ``014``. The grid-current check reads the fast run, where the
+current is highest, and there the worst grid segment is a Metal1 rail at 9.5% of its DC
+limit and no TopMetal1 segment carries more than 0.4% of its limit.
 
 IR drop and current
 -------------------

@@ -39,8 +39,9 @@ sign-off holds those copies to the rebuilt ones.
    * - parasitics, slow and fast
      - ``vaa_top_slow.spef``, ``vaa_top_fast.spef``
      - built
-   * - constraints, functional and scan shift
-     - ``vaa_func.sdc``, ``vaa_shift.sdc``
+   * - constraints, functional and scan shift, slow and fast corners
+     - ``vaa_func_slow.sdc``, ``vaa_func_fast.sdc``, ``vaa_shift_slow.sdc``,
+       ``vaa_shift_fast.sdc``
      - committed
    * - pin file
      - ``vaa.pins``
@@ -57,55 +58,72 @@ the slow corner and 0.88 at the fast one. The fast model mixes the cells'
 views at -40 C with the SRAMs' at -55 C, which is how the kit characterises
 them, and its nominal temperature reads -40 C.
 
+Every arc of the models carries the block's own 5% derates, early and late,
+and the setup and hold arcs carry a further guard band of 0.05 ns. The chip
+must apply no derate of its own to the macro's arcs (``set_timing_derate`` of
+1.0 on its instance), while its own cells and wires keep theirs. The guard
+band covers the difference between the flow's extraction, from which the
+models are written, and the sign-off's, which puts a few input paths up to
+39 ps ahead.
+
 ``make check-views`` times an empty top that holds the block as its model and
 compares every port's arcs with the flat block under the same constraints and
-parasitics. The check fails above 15 ps. Against the sign-off's own port
-timing the arcs are not judged, but they are printed, and the table gives them
-for run 012.
+parasitics, where they must agree within 15 ps once the guard band is taken
+off. It also compares them with the sign-off's own port timing, where no arc
+may be optimistic and none more than 0.25 ns pessimistic. The table gives the
+range of each kind of arc against the sign-off in run ``014``, positive where
+the model is pessimistic.
 
 .. list-table::
    :header-rows: 1
 
    * - arcs at the ports
-     - model against flat, slow
-     - model against flat, fast
-     - model against sign-off, slow
-     - model against sign-off, fast
+     - slow corner
+     - fast corner
    * - setup at the inputs
-     - 4 ps
-     - 2 ps
-     - 39 ps
-     - 15 ps
+     - +0.011 to +0.070 ns
+     - +0.035 to +0.056 ns
    * - hold at the inputs
-     - 3 ps
-     - 1 ps
-     - 44 ps
-     - 16 ps
-   * - clock to output
-     - 9 ps
-     - 3 ps
-     - 226 ps
-     - 94 ps
+     - +0.039 to +0.094 ns
+     - +0.047 to +0.066 ns
+   * - clock to output, late
+     - +0.093 to +0.226 ns
+     - +0.038 to +0.094 ns
+   * - clock to output, early
+     - +0.060 to +0.158 ns
+     - +0.027 to +0.070 ns
 
-The setup and hold arcs carry the 5% derates, and the clock-to-output arcs do
-not, which is most of their difference from the sign-off's figures, so the
-top must apply its usual cell derates to the macro. The resets are left out of
-the comparison: their bound of 4 ns ignores the clock latency from which every
-arc counts, and their arcs read 1.68 ns (slow) and 0.72 ns (fast) optimistic
-against the flat block.
+The outputs read more pessimistic than the inputs because the sign-off credits
+each output with the clock path that its register shares with the reference
+register of the port budgets, and no register of the chip shares that path.
 
-The hand-off SDC of each mode is one file with every port delay resolved to a
-number, and a comment gives the mean clock arrival at the port registers that
-it came from. The ``-max`` delays are resolved at the slow corner and the
-``-min`` delays at the fast one, where each check binds. Read back on the
-routed block, they give the project's worst setup slack at the slow corner and
-its worst hold slack at the fast one, within 1 ps per input port and up to
-0.18 ns pessimistic on outputs, which lose the common-path credit between the
-port register and the reference register. At the other corner one number
-cannot follow the 1.03 ns that the tree's latency moves between the corners,
-so hold at the slow corner and setup at the fast one must be judged with the
-project's own constraints (``constraints/``), which name the reference
-registers.
+The reset pins carry no timing arc. Both resets are asynchronous, and each
+is sampled by its domain's two-flop synchronizer inside the block, so neither
+edge has a setup, hold, recovery or removal relation to a clock. The pins keep
+their capacitance (``rst_core_n`` 3.7 fF, ``presetn`` 18.2 fF) and the
+transition limit of 2.5 ns. Clocks and resets below gives what the chip must
+meet instead.
+
+There is one hand-off SDC for each mode and corner. Each is written in a
+session that loads only its corner, with every port delay resolved to a
+number from the mean clock arrival at the port registers at that corner, and
+a comment names the arrival and the reference register. Read back on the
+routed block, each gives the project's input slacks at its corner within
+1 ps for setup and hold. Outputs read up to 0.164 ns (slow) and 0.072 ns
+(fast) pessimistic, because they lose the common-path credit described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, slow
+     - mean arrival, fast
+   * - ``clk_core``
+     - 1.632 ns
+     - 0.712 ns
+   * - ``pclk``
+     - 0.834 ns
+     - 0.342 ns
 
 Clocks and resets
 -----------------
@@ -121,19 +139,28 @@ Clocks and resets
      - 50 MHz (20 ns), 25 MHz in scan shift, asynchronous to ``clk_core``,
        running during reset
    * - ``rst_core_n``, ``presetn``
-     - low for at least three edges of the domain's clock; asserted
-       asynchronously, released through the domain's synchronizer
+     - low for at least three rising edges of the domain's clock, with the
+       clock running (25.53 ns for ``rst_core_n``, 60 ns for ``presetn``),
+       driven glitch-free from a register, with no timing relation to
+       either clock
 
 * The domain leaves reset at the third rising edge after its reset port
   rises. The first stream word accepted is the one sampled at that edge.
+* A low reset pin clears the port flops (``det_ready``, ``snap_tvalid`` and
+  the APB response) directly, within 0.95 ns at the slow corner, and any
+  glitch does the same. Their clear pins need a low pulse of at least
+  0.39 ns (``rst_core_n``) and 0.53 ns (``presetn``) at the slow corner,
+  far less than three clock edges.
+* Inside the block the reset wires are bounded at 4 ns. At the slow corner
+  they take 0.95 ns (``rst_core_n``) and 0.87 ns (``presetn``).
 * A core reset cuts a snapshot short without ``snap_tlast``, so the DSP's
   stream sink must be reset with ``rst_core_n``.
 * A core reset keeps the contents of the seven SRAMs, so the coupling
   matrix survives it, but the configuration registers return to their reset
   values and software must set ``PHASE_SCALE`` and ``CTRL.RUN`` again.
-* The clock tree of ``clk_core`` has a mean arrival of 1.62 ns at the port
+* The clock tree of ``clk_core`` has a mean arrival of 1.63 ns at the port
   registers at the slow corner and 0.71 ns at the fast one, with 0.081 ns of
-  skew between port registers (run 012). The chip must balance its own
+  skew between port registers (run 014). The chip must balance its own
   registers that talk to the block against these arrivals.
 
 Traffic
@@ -196,9 +223,8 @@ puts ``cw_valid`` at x = 300.00 um, ``cw_addr[0]`` at 304.80 um and
 A pin is a 0.20 x 0.72 um rectangle on Metal2 that touches the south edge,
 or a 0.72 x 0.20 um rectangle on Metal3 that touches the west edge, centred
 on its position, as in the abstract LEF. The abstract obstructs Metal1 to
-TopMetal1 over the whole block. TopMetal2 carries the block's fill and is
-obstructed except in the eleven corridors of the supply straps (see Power), and
-TopVia2 is free.
+TopMetal1 over the whole block, apart from the supply pins, and leaves
+TopVia2 and TopMetal2 open (see Power).
 
 Power
 -----
@@ -208,10 +234,11 @@ pins are TopMetal1 areas of 2.2 x 10 um, 174 for VDD and 150 for VSS, which
 lie under TopMetal2 straps that the chip must run east to west across the
 whole block. The chip joins each pin area with TopVia2 cuts (five fit in one
 column, one carries the current) and reaches the block's grid nowhere else.
-The block's only TopMetal2 shapes are fill, which keeps out of a corridor
-10 um beyond each band of pin areas (30 um in all), so a strap up to 20 um
-wide fits with the kit's 5 um spacing. No other chip wire may cross the block
-on TopMetal2.
+
+TopMetal2 and TopVia2 belong to the chip. The block draws nothing on them,
+neither wire nor pin nor fill, and its abstract leaves them open over the
+whole block. Besides its straps, the chip may route, fill and run its own
+grid on TopMetal2 anywhere over the block.
 
 .. list-table::
    :header-rows: 1
@@ -234,37 +261,159 @@ The pin areas lie on the block's TopMetal1 straps, every 75.6 um in x from
 straps of each net fall on these centres. A TopMetal2 strap at any other
 height meets no pin.
 
+The sign-off computes the power on the workload (``test=workload``, seed 1,
+``clk_core`` at 8.51 ns) and the static drop, fed with ideal supplies at the
+pin areas. It judges both at the slow corner. ``make supply-corners`` repeats
+them at the typical and fast corners, and ``make check-supply`` gives each
+rail's drop and each strap's current. All figures are from run ``014``.
+
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - supply
-     - power on the workload
+     - power
      - current per rail
-   * - typical, 25 C
-     - 1.20 V
+     - VDD drop
+     - VSS drop
+   * - slow, 1.08 V, 125 C
+     - 15.85 mW
+     - 14.7 mA
+     - 0.585 mV, 0.054%
+     - 0.466 mV, 0.043%
+   * - typical, 1.2 V, 25 C
      - 19.05 mW
      - 15.9 mA
-   * - slow, 125 C
-     - 1.08 V
-     - 15.64 mW
-     - 14.5 mA
-
-The typical figures are from the sign-off's power check on the workload
-(``test=workload``, seed 1, ``clk_core`` at 8.51 ns) in run 012. The slow ones
-come from the same check with the slow corner, run once on the layout before
-the decap cells went in (run 011). On that layout one TopMetal2 strap took at
-most 3.8 mA from the block at the typical corner (VSS at y = 158 um), and one
-crossing at most 0.23 mA.
+     - 0.630 mV, 0.053%
+     - 0.513 mV, 0.043%
+   * - fast, 1.32 V, -40 C
+     - 23.51 mW
+     - 17.8 mA
+     - 0.678 mV, 0.051%
+     - 0.566 mV, 0.043%
 
 The drops of the chip and the block add within the 3% static budget of each
-rail. The block takes 1% (12 mV at typical), which leaves 2% (24 mV) for the
-chip from its supply to the pin areas. Fed with ideal supplies at these pin
-areas, the block drops 0.630 mV on VDD and 0.513 mV on VSS at the typical
-corner (0.053% and 0.043%, run 012), and 0.584 mV and 0.633 mV at the slow
-corner (run 011). The TopVia2 cuts add about 0.1 mV. A 10 um TopMetal2 strap has 3.2 ohm across the
-block, so 3.8 mA drawn along it drops 1.5 mV when it is fed from both sides
-and 6.1 mV when fed from one. That drop counts in the chip's share.
+rail. The block takes 1% of it and uses about a twentieth of that at every
+corner. The other 2% (21.6 mV at the slow corner) is the chip's, from its
+supply to the pin areas. The TopVia2 cuts add about 0.1 mV, which counts in
+the chip's share.
+
+Each chip strap carries the current of the pin areas under it. The table
+gives each strap's current at the fast corner, the highest of the three.
+One pin area carries at most 0.25 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap centre, y (um)
+     - current, fast (mA)
+     - current, slow (mA)
+   * - VDD
+     - 58
+     - 2.09
+     - 1.74
+   * - VDD
+     - 258
+     - 3.84
+     - 3.18
+   * - VDD
+     - 458
+     - 3.83
+     - 3.21
+   * - VDD
+     - 658
+     - 2.75
+     - 2.29
+   * - VDD
+     - 858
+     - 4.06
+     - 3.34
+   * - VDD
+     - 1,058
+     - 1.14
+     - 0.91
+   * - VSS
+     - 158
+     - 4.16
+     - 3.46
+   * - VSS
+     - 358
+     - 3.68
+     - 3.05
+   * - VSS
+     - 558
+     - 3.50
+     - 2.95
+   * - VSS
+     - 758
+     - 3.30
+     - 2.71
+   * - VSS
+     - 958
+     - 3.07
+     - 2.50
+
+A 10 um TopMetal2 strap has 3.2 ohm across the block, so 4.16 mA drawn
+evenly along it drops 1.7 mV when it is fed from both ends and 6.7 mV when
+fed from one. That drop counts in the chip's share.
+
+Density
+-------
+
+The kit's density rules are rules of the whole chip, so the block's sign-off
+runs its DRC without them and the chip's DRC runs them with the block merged.
+The block fills Activ, Metal1 to Metal5 and TopMetal1 itself, because its
+abstract closes those layers to the chip's fill. TopMetal2 over the block is
+the chip's to fill, and the block adds nothing to it. The table gives the
+filled block's densities (``make density``, run ``014``) on the kit's grid of
+800 um windows, so that the chip's fill can plan around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global (%)
+     - lowest window (%)
+     - highest window (%)
+   * - Activ
+     - 37.45
+     - 36.64
+     - 37.91
+   * - GatPoly
+     - 24.29
+     -
+     -
+   * - Metal1
+     - 36.26
+     - 34.96
+     - 36.73
+   * - Metal2
+     - 36.42
+     - 29.60
+     - 39.82
+   * - Metal3
+     - 36.79
+     - 29.44
+     - 37.57
+   * - Metal4
+     - 44.21
+     - 35.44
+     - 46.06
+   * - Metal5
+     - 39.45
+     - 27.98
+     - 47.52
+   * - TopMetal1
+     - 32.14
+     -
+     -
+   * - TopMetal2
+     - 0.00
+     -
+     -
+
+Run on the block alone, every density rule of the kit passes except
+TopMetal2's global minimum of 25% (TM2.c), which only the chip can meet.
 
 Scan
 ----
@@ -272,8 +421,8 @@ Scan
 The block has full scan in eight chains, stitched by location after the
 first placement. Chain 0 holds the ``pclk`` domain and chains 1 to 7 hold
 ``clk_core``. Every chain shifts at 25 MHz, and the shift mode's constraints
-(``views/vaa_shift.sdc``) time the scan ports with 10 ns budgets against
-each clock.
+(``views/vaa_shift_slow.sdc`` and ``vaa_shift_fast.sdc``) time the scan
+ports with 10 ns budgets against each clock.
 
 .. list-table::
    :header-rows: 1
@@ -307,11 +456,9 @@ Known gaps
 
    * - gap
      - figure
-   * - the hand-off SDC holds at the corner where each check binds only
-     - hold at the slow corner reads false misses, setup at the fast corner
-       about 1 ns pessimistic
-   * - reset arcs of the timing models
-     - 1.68 ns (slow) and 0.72 ns (fast) optimistic against the flat block
+   * - the fill exists only in the GDS, so the timing does not see it
+     - estimated at 6% of the wire capacitance, up to 0.23 ns on a long
+       path; the worst setup slack is +0.97 ns
    * - TopVia2 cuts and the chip's TopMetal2 are not in the sign-off's IR
      - about 0.1 mV in the cuts, estimated
    * - the sign-off's DRC leaves markers inside the kit's SRAMs uncounted

@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes how the block meets the chip, and leaves the RTL, the placement
+and the routing of release 1.0 as they were. Its figures were recorded by the whole
+sign-off of run ``014`` from a clean clone of commit ``4bec9be``, and the release run
+compares against them.
+
+* TopMetal2 and TopVia2 belong to the chip. The block no longer fills TopMetal2, and
+  its abstract leaves TopMetal2 open over the whole block, so the chip can route,
+  fill and run straps there. The supply pins and the chip's strap centres are as in
+  release 1.0.
+* The kit's density rules are left to the chip's DRC, which merges the block. ``make
+  density`` runs them on the filled block alone: every rule passes except
+  TopMetal2's minimum, which the chip meets. The integration notes give each
+  layer's density.
+* Power and static drop are judged at the slow corner, as the specification states
+  its targets. The typical and fast figures come from ``make supply-corners``, the
+  grid's current density is judged at the fast corner, where the current is highest,
+  and the integration notes give each rail's drop and each chip strap's current.
+* Every arc of the timing models carries the block's derates and the setup and hold
+  arcs a 0.05 ns guard band, so the chip applies no derate to the macro. The reset
+  pins carry no arc, and the integration notes state what the chip's resets must
+  meet. There is one hand-off SDC for each mode and corner (``vaa_func_slow.sdc``,
+  ``vaa_func_fast.sdc``, ``vaa_shift_slow.sdc``, ``vaa_shift_fast.sdc``), which
+  replace ``vaa_func.sdc`` and ``vaa_shift.sdc``.
+
+Release 1.0 stays buildable from its own commit.
+
 Release 1.0
 -----------
 

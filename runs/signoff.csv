@@ -9,7 +9,7 @@ vaa,exceptions,12
 vaa,hold_slack_ns,0.118533
 vaa,max_delays_ns,12.51
 vaa,period_ns,8.51
-vaa,power_mw,19.0501
+vaa,power_mw,15.8544
 vaa,setup_slack_ns,0.974384
 vaa,synth_cells,35626
 vaa,timed_endpoints,19213
