@@ -115,7 +115,7 @@ def main():
     try:
         pins = {net: supply_pins(arguments.layout, net) for net in ("VDD", "VSS")}
         print(f"{'corner':<18}{'net':<5}{'power mW':>9}{'rail mA':>9}{'pins mA':>9}{'drop mV':>9}"
-              f"{'drop %':>8}{'of 1%':>7}{'strap mA':>10}{'at y um':>9}{'pin mA':>8}")
+              f"{'drop %':>8}{'of 1%':>7}{'strap mA':>10}{'at y um':>9}{'pin mA':>8}{'own mA':>8}{'at x um':>9}")
         for folder in arguments.runs:
             corner, power, drops = read_run(folder)
             supply = corner_supply(corner)
@@ -126,15 +126,19 @@ def main():
                     raise design.CheckError(f"{folder}: no drop for {net}")
                 percent, millivolts = drops[net]
                 by_pin = pin_currents(Path(folder) / "ir" / f"{net}.current.csv", boxes)
-                straps = {}
+                # The chip's straps run east to west, the block's own TopMetal1 straps north to south
+                straps, own = {}, {}
                 for box, current in zip(boxes, by_pin):
                     centre = round((box[1] + box[3]) / 2, 1)
                     straps[centre] = straps.get(centre, 0.0) + current
+                    centre = round((box[0] + box[2]) / 2, 1)
+                    own[centre] = own.get(centre, 0.0) + current
                 worst_strap = max(straps.items(), key=lambda item: item[1])
+                worst_own = max(own.items(), key=lambda item: item[1])
                 total = sum(by_pin)
                 print(f"{corner:<18}{net:<5}{power:>9.2f}{rail:>9.2f}{total:>9.2f}{millivolts:>9.3f}"
                       f"{percent:>8.4f}{percent / SHARE_PCT:>7.3f}{worst_strap[1]:>10.2f}{worst_strap[0]:>9.1f}"
-                      f"{max(by_pin):>8.3f}")
+                      f"{max(by_pin):>8.3f}{worst_own[1]:>8.3f}{worst_own[0]:>9.1f}")
                 print(f"  {net} straps at {corner} (y um: mA) "
                       + ", ".join(f"{y:g}: {current:.2f}" for y, current in sorted(straps.items())))
                 if percent > SHARE_PCT:

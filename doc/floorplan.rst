@@ -453,20 +453,21 @@ carries the current of every block, so it needs the larger share.
 On the workload the block draws 14.7 mA per rail at the slow corner, 15.9 mA at the
 typical one and 17.8 mA at the fast one, where the higher supply raises the switching
 power. Leakage is small even at 125 C (0.06 mW), so the fast corner's current sets the
-sizes below. Over 29 VDD and 30 VSS straps that is 0.6 mA a strap on average.
+sizes below. Over 29 VDD and 30 VSS straps that is 0.6 mA a strap on average and
+0.78 mA on the worst one (fast corner, run ``014``).
 
 A TopMetal1 strap has 0.021 ohm/sq over 2.2 um, or 9.5 mohm per um. With crossings of
-one net every 200 um, the worst strap's load of 0.65 uA per um drops r j P^2 / 8 =
-0.03 mV halfway between two crossings. Even if the strap's whole 0.72 mA were drawn at
-the middle of one span, the drop would be r I P / 4 = 0.34 mV. The ends beyond the
-outer crossings are at most 152 um long and drop 0.07 mV. The straps would carry a far
+one net every 200 um, the worst strap's load of 0.70 uA per um drops r j P^2 / 8 =
+0.03 mV halfway between two crossings. Even if the strap's whole 0.78 mA were drawn at
+the middle of one span, the drop would be r I P / 4 = 0.37 mV. The ends beyond the
+outer crossings are at most 152 um long and drop 0.08 mV. The straps would carry a far
 coarser grid, so the pitch is one that a chip grid uses anyway. At 200 um for each net,
 with VDD and VSS 100 um apart, every strap has five or six crossings of its net, and
 the loss of one costs little.
 
 Each crossing takes a single column of TopVia2 cuts, because the 2.2 um strap less the
 0.5 um enclosure on each side leaves room for one 0.9 um cut. A 10 um TopMetal2 strap
-holds (10 - 1.0 + 1.06) / 1.96 = 5 cuts along it. The worst crossing delivers 0.23 mA
+holds (10 - 1.0 + 1.06) / 1.96 = 5 cuts along it. The worst crossing delivers 0.25 mA
 and the technology LEF allows 10 mA per TopVia2 cut, so one cut would do. Five give
 redundancy and 0.44 ohm, which adds 0.1 mV. The width is well above the TopMetal2
 minimum of 2.0 um (TM2.a). Because it is over 5 um, a parallel TopMetal2 line must keep
@@ -492,7 +493,7 @@ the block's TopMetal2 tracks (offset 2 um, pitch 4 um).
      - 200
      - 150, five on each of 30 straps
 
-The estimate adds up to about 1.1 mV (0.6 mV in the rails and via stacks, 0.34 mV along
+The estimate adds up to about 1.1 mV (0.6 mV in the rails and via stacks, 0.37 mV along
 the straps and 0.1 mV in the cuts), under a tenth of the block's share. The sign-off's IR
 check feeds the pin areas directly, so the cuts come on top of its figures.
 
@@ -548,6 +549,5 @@ two straps of its net it drops less than 0.1 mV, and the via stack that feeds it
 nearly all of the budget to the top level. The same figures keep every segment far below
 the LEF's DC current limits (1 mA per um on Metal1, 2 on Metal5, 15 on TopMetal1).
 Sign-off measures the drop on the routed layout with the workload's activity, and these
-estimates do not replace it. On the routed block with four lanes it measured 18.8 mW for
-the workload at the typical corner and a static drop of 0.05% (about 0.6 mV) with the
-straps fed whole, and 0.056% fed at the crossings (Supply pins above).
+estimates do not replace it. On the routed block with four lanes it measured 0.054% at
+the slow corner (0.585 mV), fed at the supply pins (Supply pins above, run ``014``).

@@ -122,7 +122,9 @@ its higher supply raises the switching power and leakage stays small even at 125
 The grid-current check now reads the fast run, and its worst segment is a Metal1 rail
 at 9.5% of its limit (8.8% at typical before). The pin currents add up to the rail
 current that the power implies within 0.6%. The self-test is a small committed case
-whose VDD drops 1.5%.
+whose VDD drops 1.5%. The script later gained a column for the block's own TopMetal1
+straps, and run again on this run's outputs it gives 0.78 mA on the worst of them
+(VDD at x = 736.6 um, fast corner), which the floorplan's strap estimate uses.
 
 Timing models
 -------------
