@@ -4,10 +4,16 @@ Release notes
 Release 1.1
 -----------
 
+Release 1.1 of the ``vaa`` block is commit ``ab31d90``. It was signed off by ``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone of that commit, with an empty build
+folder and only the installed tools: SIGNOFF PASS with 32 checks passed and nothing
+open, twelve of twelve faults caught, and every one of the project's own checks passed
+(run ``015``, ``runs/015-release-1.1.rst``). The figures that the release compares
+against were written by the whole sign-off of run ``014`` with ``--record``, from a
+clean clone of commit ``4bec9be``.
+
 Release 1.1 changes how the block meets the chip, and leaves the RTL, the placement
-and the routing of release 1.0 as they were. Its figures were recorded by the whole
-sign-off of run ``014`` from a clean clone of commit ``4bec9be``, and the release run
-compares against them.
+and the routing of release 1.0 as they were.
 
 * TopMetal2 and TopVia2 belong to the chip. The block no longer fills TopMetal2, and
   its abstract leaves TopMetal2 open over the whole block, so the chip can route,

@@ -20,3 +20,4 @@ run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_um2
 012-fill-and-density,4bb2550,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
 013-release,26bf4b1,release 1.0 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
 014-top-metal-density-supply-models,4bec9be,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
+015-release-1.1,ab31d90,release 1.1 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
