@@ -1,5 +1,8 @@
 # Build of the vaa block, from synthesis to the routed GDS, its views and sign-off
 #
+# The block is built in two speed grades from the same RTL and scripts, vaa at 117.5 MHz and
+# vaa140 at 140 MHz. LEVEL picks one, and flow/levels/ holds what differs between them.
+#
 # A stage reruns only when the content of its inputs changes. Each stage has a key file
 # that holds a checksum of its inputs and of the tool versions, and the key is rewritten
 # only when that checksum changes, so a rebuilt netlist that comes out the same leaves
@@ -9,14 +12,19 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build
+LEVELS := vaa vaa140
+LEVEL ?= vaa
+include flow/levels/$(LEVEL).mk
+
+BUILD := $(LEVEL_BUILD)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 VIEW_DIR := $(BUILD)/views
-SIGNOFF_DIR := $(BUILD)/signoff/vaa
+CHECK_DIR := $(BUILD)/checks
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_DIR := build/signoff/$(LEVEL)
 RTL := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/vaa_func.sdc constraints/vaa_common.sdc
-LAYOUT_SETUP = flow/setup.tcl flow/wire_model.tcl $(LAYOUT_SETTINGS)
+LAYOUT_SETUP = flow/setup.tcl flow/wire_model.tcl $(LEVEL_SETTINGS) $(LAYOUT_SETTINGS)
 PYTHON_EXE ?= python3
 
 include tools/tools.mk
@@ -83,7 +91,7 @@ $(FLOW_DIR)/fill.key: $(FLOW_DIR)/final.gds force
 # Stages
 $(SYNTH_DIR)/vaa_top.v: $(SYNTH_DIR)/inputs.key
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTHESIS) $(SYNTH_DIR) constraints/vaa_func.sdc $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTHESIS) $(SYNTH_DIR) $(firstword $(FUNC_SDC)) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/vaa_top.v \
@@ -129,18 +137,26 @@ $(FLOW_DIR)/final_filled.gds: $(FLOW_DIR)/fill.key
 include flow/views.mk
 
 # Sign-off of the routed block, from a clean build
-# The whole sign-off, then the project's own checks; every part runs even when an
-# earlier one fails, and the target fails if any did. Power and drop run again at the
-# typical and fast corners for the supply checks. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Both levels side by side, each with its whole sign-off and then the project's own checks.
+# Every part runs even when an earlier one fails, and the target fails if any did. Power and
+# drop run again at the typical and fast corners for the supply checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
               check-grid-current check-supply check-top-metal check-views check-selftest selftest-views
 
+.PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
+
 signoff:
+	$(MAKE) -k -j2 $(addprefix signoff-,$(LEVELS))
+
+$(addprefix signoff-,$(LEVELS)):
+	$(MAKE) LEVEL=$(@:signoff-%=%) signoff-level
+
+signoff-level:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR)
 	$(MAKE) final views
 	status=0; \
-	signoff run signoff/vaa.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j2 supply-corners || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
@@ -156,7 +172,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb
 readme-picture: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final_small.png PICTURE_WIDTH=800 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_small.log 2>&1
-	convert $(FLOW_DIR)/final_small.png -colors 64 PNG8:runs/vaa_routed.png
+	convert $(FLOW_DIR)/final_small.png -colors 64 PNG8:runs/$(LEVEL)_routed.png
 
 # Project checks, protocol models and the CI entry point
 include checks/checks.mk

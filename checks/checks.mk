@@ -10,12 +10,12 @@ CHECK_SRAM_LEF := $(CHECK_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 CHECK_LEF := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_LEF)
 
 # Inputs: the placed layout, both netlists, and the grid analysis of the sign-off run
-CHECK_LAYOUT ?= build/flow/placed.def
-CHECK_NETLISTS ?= build/synth/vaa_top.v build/flow/placed.v
-GRID_LAYOUT ?= build/flow/final.def
-GRID_RUN ?= build/signoff/vaa-fast
+CHECK_LAYOUT ?= $(FLOW_DIR)/placed.def
+CHECK_NETLISTS ?= $(SYNTH_DIR)/vaa_top.v $(FLOW_DIR)/placed.v
+GRID_LAYOUT ?= $(FLOW_DIR)/final.def
+GRID_RUN ?= $(SIGNOFF_DIR)-fast
 GRID_CURRENTS ?= $(GRID_RUN)/ir/VDD.current.csv $(GRID_RUN)/ir/VSS.current.csv
-SUPPLY_RUNS ?= build/signoff/vaa build/signoff/vaa-typ build/signoff/vaa-fast
+SUPPLY_RUNS ?= $(SIGNOFF_DIR) $(SIGNOFF_DIR)-typ $(SIGNOFF_DIR)-fast
 
 FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl rtl/vaa_top.sv \
     --settings $(wildcard flow/*.tcl) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
@@ -56,18 +56,18 @@ check-grid-current:
 supply-corners: supply-typ supply-fast
 
 supply-typ:
-	signoff run signoff/vaa.toml --only power,ir -D power_corner=typ_1p20V_25C --out build/signoff/vaa-typ
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=typ_1p20V_25C --out $(SIGNOFF_DIR)-typ
 
 supply-fast:
-	signoff run signoff/vaa.toml --only power,ir -D power_corner=fast_1p32V_m40C --out build/signoff/vaa-fast
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=fast_1p32V_m40C --out $(SIGNOFF_DIR)-fast
 
 # Drop of each rail at each corner against the block's 1% share, and the current per strap
 check-supply:
 	$(SUPPLY_CHECK) --grid-run $(GRID_RUN) $(SUPPLY_RUNS)
 
 # Insertion delay and skew of the routed tree, from the flow's own extraction
-CLOCK_LAYOUT ?= build/flow/final.def
-CLOCK_PARASITICS ?= build/flow/final.spef
+CLOCK_LAYOUT ?= $(FLOW_DIR)/final.def
+CLOCK_PARASITICS ?= $(FLOW_DIR)/final.spef
 CLOCK_TREE_CHECK = timeout 600 openroad -no_splash -exit $(abspath checks/clock_tree_check.tcl)
 
 check-clock-tree:
@@ -79,22 +79,22 @@ check-clock-tree:
 # Nothing on TopMetal2 or TopVia2 in the filled GDS, the routed DEF and the abstract, which
 # is read as committed and, where it has been built, as built
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-TOP_METAL_GDS ?= build/flow/final_filled.gds
-TOP_METAL_DEF ?= build/flow/final.def
+TOP_METAL_GDS ?= $(FLOW_DIR)/final_filled.gds
+TOP_METAL_DEF ?= $(FLOW_DIR)/final.def
 TOP_METAL_CHECK = timeout 600 $(PYTHON_EXE) checks/top_metal_check.py --layer-map $(KIT_LAYER_MAP) \
     --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
 
 check-top-metal:
 	$(TOP_METAL_CHECK) --gds $(TOP_METAL_GDS) --def $(TOP_METAL_DEF) --lef views/vaa_top.lef \
-	  --built-lef build/views/vaa_top.lef
+	  --built-lef $(VIEW_DIR)/vaa_top.lef
 
 # Density of the filled block
 # The kit's density deck runs alone on the filled GDS, and the report gives each layer's
 # global density, its lowest and highest window of the kit's grid, and each rule's verdict.
 # The target reads the GDS as it stands and does not build it.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DENSITY_GDS ?= build/flow/final_filled.gds
-DENSITY_DIR := build/density
+DENSITY_GDS ?= $(FLOW_DIR)/final_filled.gds
+DENSITY_DIR := $(BUILD)/density
 DENSITY_THREADS := 4
 DENSITY_RUN = timeout 3600 $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --density_only --mp=1 \
     --density_thr=$(DENSITY_THREADS) --run_mode=deep --topcell=vaa_top
@@ -148,13 +148,13 @@ selftest-floorplan:
 
 selftest-reset-fanin:
 	@mkdir -p $(SELFTEST_DIR)
-	$(CHECK_PYTHON) checks/make_bad_inputs.py reset build/synth/vaa_top.v \
+	$(CHECK_PYTHON) checks/make_bad_inputs.py reset $(SYNTH_DIR)/vaa_top.v \
 	  $(SELFTEST_DIR)/vaa_top_port_reset.v $(CHECK_LIBERTY) $(CHECK_SRAM_LEF)
 	$(call expect_failure,reset_fanin,$(RESET_FANIN_CHECK) --netlist $(SELFTEST_DIR)/vaa_top_port_reset.v,RESET_B from rst_core_n$$)
 
 selftest-ready-fanout:
 	@mkdir -p $(SELFTEST_DIR)
-	$(CHECK_PYTHON) checks/make_bad_inputs.py ready build/synth/vaa_top.v $(SELFTEST_DIR)/vaa_top_raw_stall.v
+	$(CHECK_PYTHON) checks/make_bad_inputs.py ready $(SYNTH_DIR)/vaa_top.v $(SELFTEST_DIR)/vaa_top_raw_stall.v
 	$(call expect_failure,ready_fanout,$(READY_FANOUT_CHECK) --netlist $(SELFTEST_DIR)/vaa_top_raw_stall.v,snap_tready reaches [0-9]* other endpoints)
 
 selftest-grid-current:
@@ -184,14 +184,14 @@ selftest-top-metal:
 # They need the netlist and SPEF of 'make views'. Every run times afresh, so that no table
 # of an older layout or view is judged.
 VIEW_TEXT_DIR ?= views
-VIEW_NETLIST ?= build/views/vaa_top.v
-VIEW_LAYOUT ?= build/flow/final.def
-VIEW_SIGNOFF ?= build/signoff/vaa/timing/func
+VIEW_NETLIST ?= $(VIEW_DIR)/vaa_top.v
+VIEW_LAYOUT ?= $(FLOW_DIR)/final.def
+VIEW_SIGNOFF ?= $(SIGNOFF_DIR)/timing/func
 VIEW_CHECK_DIR = $(CHECK_DIR)/views
 VIEW_OPENROAD = timeout 1200 openroad -no_splash -exit -threads 2
 
 # Slacks of the flat block. Arguments: SDC, corner, table
-VIEW_FLAT_SLACKS = VIEW_SDC=$(1) VIEW_CORNER=$(2) VIEW_DESIGN=$(VIEW_NETLIST) VIEW_SPEF=build/views/vaa_top_$(2).spef \
+VIEW_FLAT_SLACKS = VIEW_SDC=$(1) VIEW_CORNER=$(2) VIEW_DESIGN=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_DIR)/vaa_top_$(2).spef \
     VIEW_SLACKS=$(3).new $(VIEW_OPENROAD) checks/view_sdc_slacks.tcl > $(3).log 2>&1 && mv $(3).new $(3)
 
 # Slacks of an empty top that holds the block as its Liberty view. Arguments: Liberty,

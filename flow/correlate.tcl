@@ -6,6 +6,7 @@ set check $::env(CORRELATE_CHECK)
 set count $::env(CORRELATE_COUNT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_LEVEL_SETTINGS)
 
 set libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
@@ -17,7 +18,7 @@ foreach library [dict get $libraries $corner] {
 }
 read_db $::env(CORRELATE_DB)
 set ::clock_tree_built 1
-read_sdc constraints/vaa_func.sdc
+read_sdc $::func_sdc
 
 # Each entry is a SPEF file, or "placement" or "global_routing" for the flow's estimates.
 # Endpoints are the worst of the first entry; the others give their slacks at those pins.

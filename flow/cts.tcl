@@ -14,7 +14,92 @@ set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc constraints/vaa_func.sdc
+read_sdc $::func_sdc
+
+# Designed early clock of the macros
+# Each macro of a master in the level's list leaves the branch that the tree builder gave it
+# and hangs on the tree net whose arrival lies the listed offset or more before the mean
+# arrival at its read registers. The lowest such net is taken, so that the macro's own
+# delay below the split is its wire alone. Arrivals are late ones at the slow corner.
+proc clock_pin {inst} {
+    foreach pin [get_pins -of_objects [get_cells $inst]] {
+        if {[get_property $pin is_register_clock]} { return [get_full_name $pin] }
+    }
+    error "$inst has no clock pin"
+}
+
+proc read_register_arrival {inst} {
+    set ends [get_fanout -from [get_pins -quiet $inst/A_DOUT*] -endpoints_only]
+    set total 0.0
+    set count 0
+    foreach end $ends {
+        set register [get_property $end full_name]
+        set clock [clock_pin [file dirname $register]]
+        set total [expr {$total + [get_property [get_pins $clock] arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} { error "$inst reaches no read register" }
+    list [expr {$total / $count}] $count
+}
+
+# Nets from the macro's clock pin up to the root, each with the arrival at its driver
+proc tree_nets {pin} {
+    set block [ord::get_db_block]
+    set net [[$block findITerm $pin] getNet]
+    set nets {}
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set output [get_pins [$driver getName]]
+        lappend nets [list $net [get_property $output arrival_max_rise] [$driver getInst]]
+        set input [lindex [lmap term [[$driver getInst] getITerms] {
+            expr {[$term isInputSignal] ? $term : [continue]}
+        }] 0]
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+if {[llength $::macro_clock_offsets]} { estimate_parasitics -placement }
+set macro_report [list [format "%-42s %8s %8s %8s %8s %8s" macro target registers before after offset]]
+foreach {master offset} $::macro_clock_offsets {
+    foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+        set name [get_full_name $inst]
+        set pin [clock_pin $name]
+        lassign [read_register_arrival $name] registers count
+        set before [get_property [get_pins $pin] arrival_max_rise]
+        set target [expr {$registers - $offset}]
+        set chosen ""
+        foreach entry [tree_nets $pin] {
+            lassign $entry net arrival
+            if {$arrival <= $target} {
+                set chosen $net
+                break
+            }
+        }
+        if {$chosen eq ""} { error "no tree net of $name arrives $offset ns before its $count read registers" }
+
+        # Move the pin, then take out the buffers that drove only the macro
+        set term [[ord::get_db_block] findITerm $pin]
+        set old [$term getNet]
+        $term disconnect
+        $term connect $chosen
+        while {$old ne $chosen && [llength [$old getITerms]] == 1} {
+            set driver [[$old getFirstOutput] getInst]
+            set input [lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+            set upper [$input getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+            set old $upper
+        }
+        estimate_parasitics -placement
+        set after [get_property [get_pins $pin] arrival_max_rise]
+        lappend macro_report [format "%-42s %8.3f %8.3f %8.3f %8.3f %8.3f" $name $offset $registers $before $after \
+            [expr {$registers - $after}]]
+    }
+}
+set file [open $build/cts_macro_clocks.rpt w]
+puts $file [join $macro_report "\n"]
+close $file
+puts [join $macro_report "\n"]
 
 # The scan enable is left free so that hold is repaired on the shift paths too. It has no
 # input delay in this mode, so no path starts from it.

@@ -7,6 +7,8 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_LEVEL_SETTINGS)
+set constraints [set ::${mode}_sdc]
 
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
 set libraries {
@@ -21,7 +23,7 @@ foreach library [dict get $libraries $corner] {
 read_db $::env(FLOW_BUILD)/final.odb
 read_spef $::env(FLOW_BUILD)/[dict get {slow final.spef fast final_fast.spef} $corner]
 set ::clock_tree_built 1
-read_sdc constraints/vaa_$mode.sdc
+read_sdc $constraints
 
 # Clock arrivals at the reference registers
 set arrivals {}
@@ -78,7 +80,7 @@ proc plain_lines {line} {
         set arrival [dict get $::arrivals $clock]
         set ::budgets($name) [list $clock $arrival]
         return [arrival_comments $clock $arrival]
-    } elseif {[regexp {^set (\w+) (\[.*\])$} $line -> name value]} {
+    } elseif {[regexp {^set (\w+) (\[.*\]|[0-9.]+)$} $line -> name value]} {
         set ::objects($name) $value
         return {}
     } elseif {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (.*)$} $line -> command name rest]} {
@@ -104,6 +106,9 @@ proc expand {path} {
                 if {![info exists ::objects($name)]} { error "$path: \$$name has no value to put in" }
                 set line [string map [list $match $::objects($name)] $line]
             }
+            while {[regexp {\[expr \{([^\}]*)\}\]} $line match formula]} {
+                set line [string map [list $match [format %.6g [expr $formula]]] $line]
+            }
             if {[regexp {\$|\{\*\}|^(source|if|set|proc|foreach)\s} $line]} {
                 error "$path: no plain SDC for '$line'"
             }
@@ -115,7 +120,7 @@ proc expand {path} {
 
 # The file, with runs of blank lines closed up
 set lines {}
-foreach line [expand constraints/vaa_$mode.sdc] {
+foreach line [expand $constraints] {
     if {$line eq "" && [lindex $lines end] eq ""} continue
     lappend lines $line
 }

@@ -24,7 +24,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::max_wire_length
 detailed_placement
 check_placement -verbose
-read_sdc constraints/vaa_func.sdc
+read_sdc $::func_sdc
 estimate_parasitics -placement
 
 write_def $build/placed.def

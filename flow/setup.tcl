@@ -5,6 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_LEVEL_SETTINGS)
 
 # Corners
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
@@ -40,16 +41,13 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         return $found
     }]
 }
-read_sdc constraints/vaa_func.sdc
+read_sdc $::func_sdc
 
 # Wire model of the estimates
 source flow/wire_model.tcl
 
-# Slew and wire length plan
-# Signal transitions stay within 0.6 ns and no wire runs more than 500 um unbuffered,
-# as derived in the floorplan document. Repair reads both.
-set_max_transition 0.6 [current_design]
-set ::max_wire_length 500
+# Slew and wire length plan of the level
+set_max_transition $::max_transition [current_design]
 
 # Cells that repair may not use
 # Latches, clock gates, tri-state drivers and the bus keeper have no place in repair, and

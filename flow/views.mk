@@ -12,7 +12,8 @@ VIEWS := vaa_top.gds vaa_top.v vaa_top_slow.spef vaa_top_fast.spef $(VIEW_TEXT)
 views: $(addprefix $(VIEW_DIR)/,$(VIEWS))
 
 update-views: views
-	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
+	@mkdir -p $(VIEW_TEXT_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) $(VIEW_TEXT_DIR)/
 
 $(VIEW_DIR)/vaa_top.gds: $(FLOW_DIR)/final_filled.gds
 	@mkdir -p $(dir $@)
@@ -46,9 +47,12 @@ $(VIEW_DIR)/vaa_top.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
 # Hand-off SDC, one for each mode and corner
 # Each is written in a session that loads only its own corner, where it measures the
 # clock arrivals that the port budgets count from.
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+
 define hand_off_rule
-$(VIEW_DIR)/vaa_$(1)_$(2).sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/vaa_$(1).sdc \
-    constraints/vaa_common.sdc flow/hand_off_sdc.tcl
+$(VIEW_DIR)/vaa_$(1)_$(2).sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(MODE_SDC_$(1)) \
+    $(LEVEL_SETTINGS) flow/hand_off_sdc.tcl
 	@mkdir -p $$(dir $$@)
 	FLOW_BUILD=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	    $$(LAYOUT) flow/hand_off_sdc.tcl 2>&1 | tee $(VIEW_DIR)/sdc_$(1)_$(2).log

@@ -1,0 +1,8 @@
+# vaa140, clk_core at 140 MHz
+LEVEL_BUILD := build/vaa140
+FUNC_SDC := constraints/vaa140_func.sdc constraints/vaa140_common.sdc
+SHIFT_SDC := constraints/vaa140_shift.sdc constraints/vaa140_common.sdc
+LEVEL_SETTINGS := flow/levels/vaa140.tcl
+VIEW_TEXT_DIR := views/vaa140
+CORE_PERIOD_NS := 7.14
+FLOW_THREADS := 8
