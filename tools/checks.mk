@@ -9,9 +9,9 @@ CHECK_SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behav
 
 # Scan shift on the stitched netlist with the kit's cell models, checked against the
 # chains that the layout and the placement log give
-SCAN_NETLIST ?= build/flow/placed.v
-SCAN_LAYOUT ?= build/flow/placed.def
-SCAN_LOG ?= build/flow/place.log
+SCAN_NETLIST ?= $(FLOW_DIR)/placed.v
+SCAN_LAYOUT ?= $(FLOW_DIR)/placed.def
+SCAN_LOG ?= $(FLOW_DIR)/place.log
 SCAN_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_SRAM_MODELS)
 SCAN_SIM = timeout 900 poppy sim -nospecify -DFUNCTIONAL --threads $(CHECK_THREADS) $(SCAN_MODELS) \

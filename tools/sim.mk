@@ -1,8 +1,8 @@
 # Testbench builds and runs with poppy (include it, or make -f tools/sim.mk TARGET)
 
 SIM_THREADS ?= 4
-SIM_BUILD ?= build/tb
-PERIOD_NS ?= 8.51
+SIM_BUILD ?= $(or $(BUILD),build)/tb
+PERIOD_NS ?= $(or $(CORE_PERIOD_NS),8.51)
 PYTHON ?= python3
 VERILATE ?= poppy verilate
 RUN_TIMEOUT ?= 120

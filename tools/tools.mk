@@ -14,7 +14,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # The thread count is fixed for a run, so that a stage repeats exactly.
 FLOW_THREADS ?= 8
 LAYOUT_SETTINGS := tools/layout_settings.tcl
-LAYOUT = FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads $(FLOW_THREADS)
+LAYOUT = FLOW_THREADS=$(FLOW_THREADS) FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS) FLOW_TOOL_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
 # Equivalence of the placed netlist with the RTL
 # The reference is the RTL without scan_out, whose chains the RTL lacks, and the
