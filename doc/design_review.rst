@@ -6,7 +6,8 @@ hand-off sheet and working concrete cases through it. Each finding below
 was shown with a failing case. The plan was changed as stated, and the last
 column names the test or run that shows the fix holds. Bench runs are
 named by their ``+test=`` plusarg (``tb/vaa_tb.sv``). A second round of
-cases came from a later reading of the plan (S1 to S3).
+cases came from a later reading of the plan (S1 to S3). The plan of the
+140 MHz grade was read in the same way before its first layout (G1 to G3).
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,44 @@ cases came from a later reading of the plan (S1 to S3).
      - serious
      - The stamp is taken in the first cycle the detection is offered.
      - ``overrun`` run (detection held at the port through a rewrite)
+   * - G1
+     - The bank clock offset was sized as the read's shortfall at
+       7.14 ns (0.35 ns), on a branch of its own and without OCV on that
+       branch. With 1.0 ns of the macro's own tree below the split, 5% OCV
+       leaves the read 0.95 x 0.35 - 0.10 x 1.0 = 0.23 ns, so it still
+       misses by about 0.12 ns, and the bank inputs' setup and the read
+       registers' hold lose 1.05 x 0.35 + 0.10 = 0.47 ns.
+     - serious
+     - The offset is sized from derated arrivals. Each bank's clock pin
+       hangs on the lowest tree net that arrives 0.6 ns early, so the
+       macro's own delay is its wire alone, and the read gains about
+       0.57 ns (The 140 MHz grade, Bank clock offset).
+     - bank read and bank input paths at the slow corner and the read
+       registers' hold at both corners, per macro, in the grade's layout
+       record in runs/, before and after the tree
+   * - G2
+     - Every full-cycle path loses 1.329 ns at 7.14 ns. The lane
+       accumulate groups (+1.070 to +1.144 ns in run 015) come to -0.26
+       to -0.19 ns and the rotator's phasor multiply (+1.209 to
+       +1.278 ns) to -0.12 to -0.05 ns. The plan called them possible
+       misses, with no fix in order, and the accumulate is a loop that no
+       clock offset helps.
+     - serious
+     - They are listed as known misses before the first layout, with the
+       fix in order: synthesis at 7.14 ns, placement, the ECO stage, and
+       only as a last resort carry-save accumulation with the final add in
+       the rounding stage, in the shared RTL with ``vaa`` signed off again.
+     - the grade's first placed timing by unit in runs/; the bench and
+       equivalence on both levels after any RTL change
+   * - G3
+     - Power, drop and strap currents rise by 140 / 117.5 = 1.19 on the
+       same workload and were not among the figures derived again. At the
+       slow corner 15.85 mW becomes about 18.9 mW, and at the fast corner
+       the worst chip strap goes from 4.16 to about 4.95 mA and the worst
+       grid segment from 9.5% to about 11.3% of its DC limit.
+     - minor
+     - The planned figures are derived in the grade's plan (The 140 MHz
+       grade, Power, drop and strap currents), and the measured ones come
+       from the grade's sign-off.
+     - the grade's sign-off power and IR at the slow corner and its supply
+       check

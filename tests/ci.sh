@@ -31,6 +31,15 @@ step reset-fanin make check-reset-fanin
 step ready-fanout make check-ready-fanout
 step check-selftest make check-selftest
 
+# The 140 MHz grade: the same RTL, so coverage and mutants are not run again
+step vaa140-function signoff run signoff/vaa140.toml --only lock,design,bench --out build/signoff/ci-function-vaa140
+step vaa140-placement make LEVEL=vaa140 place
+step vaa140-equivalence make LEVEL=vaa140 equivalence
+step vaa140-early signoff run signoff/vaa140.toml --early build/vaa140/flow/placed.def --out build/signoff/ci-early-vaa140
+step vaa140-floorplan make LEVEL=vaa140 check-floorplan
+step vaa140-reset-fanin make LEVEL=vaa140 check-reset-fanin
+step vaa140-ready-fanout make LEVEL=vaa140 check-ready-fanout
+
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
 fi

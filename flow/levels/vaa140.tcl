@@ -5,7 +5,7 @@ set shift_sdc constraints/vaa140_shift.sdc
 
 # Slew and wire length plan
 # 7% of the period, and the wire that a sg13g2_buf_1 drives within that transition
-# (doc/grade_vaa140.rst)
+# (the 140 MHz grade, Slews and long wires)
 set max_transition 0.5
 set max_wire_length 400
 
