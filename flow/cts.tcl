@@ -50,8 +50,8 @@ proc tree_nets {pin} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set output [get_pins [$driver getName]]
         lappend nets [list $net [get_property $output arrival_max_rise] [$driver getInst]]
-        set input [lindex [lmap term [[$driver getInst] getITerms] {
-            expr {[$term isInputSignal] ? $term : [continue]}
+        set input [lindex [lmap pin_term [[$driver getInst] getITerms] {
+            expr {[$pin_term isInputSignal] ? $pin_term : [continue]}
         }] 0]
         set net [$input getNet]
     }
@@ -67,31 +67,29 @@ foreach {master offset} $::macro_clock_offsets {
         lassign [read_register_arrival $name] registers count
         set before [get_property [get_pins $pin] arrival_max_rise]
         set target [expr {$registers - $offset}]
-        set chosen ""
+        # Move the pin up the tree until the offset holds with the macro's own wire and load,
+        # then take out the buffers that drove only the macro
+        set term [[ord::get_db_block] findITerm $pin]
+        set after $before
         foreach entry [tree_nets $pin] {
             lassign $entry net arrival
-            if {$arrival <= $target} {
-                set chosen $net
-                break
+            if {$arrival > $target} continue
+            set old [$term getNet]
+            $term disconnect
+            $term connect $net
+            while {$old ne $net && [llength [$old getITerms]] == 1} {
+                set driver [[$old getFirstOutput] getInst]
+                set input [lindex [lmap pin_term [$driver getITerms] { expr {[$pin_term isInputSignal] ? $pin_term : [continue]} }] 0]
+                set upper [$input getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+                set old $upper
             }
+            estimate_parasitics -placement
+            set after [get_property [get_pins $pin] arrival_max_rise]
+            if {$registers - $after >= $offset} break
         }
-        if {$chosen eq ""} { error "no tree net of $name arrives $offset ns before its $count read registers" }
-
-        # Move the pin, then take out the buffers that drove only the macro
-        set term [[ord::get_db_block] findITerm $pin]
-        set old [$term getNet]
-        $term disconnect
-        $term connect $chosen
-        while {$old ne $chosen && [llength [$old getITerms]] == 1} {
-            set driver [[$old getFirstOutput] getInst]
-            set input [lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
-            set upper [$input getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-            set old $upper
-        }
-        estimate_parasitics -placement
-        set after [get_property [get_pins $pin] arrival_max_rise]
+        if {$registers - $after < $offset} { error "no tree net of $name arrives $offset ns before its $count read registers" }
         lappend macro_report [format "%-42s %8.3f %8.3f %8.3f %8.3f %8.3f" $name $offset $registers $before $after \
             [expr {$registers - $after}]]
     }
