@@ -142,7 +142,8 @@ include flow/views.mk
 # drop run again at the typical and fast corners for the supply checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
-              check-grid-current check-supply check-top-metal check-views check-selftest selftest-views
+              check-grid-current check-supply check-top-metal check-views check-drop-in check-selftest \
+              selftest-views
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 

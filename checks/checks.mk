@@ -18,7 +18,7 @@ GRID_CURRENTS ?= $(GRID_RUN)/ir/VDD.current.csv $(GRID_RUN)/ir/VSS.current.csv
 SUPPLY_RUNS ?= $(SIGNOFF_DIR) $(SIGNOFF_DIR)-typ $(SIGNOFF_DIR)-fast
 
 FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl rtl/vaa_top.sv \
-    --settings $(wildcard flow/*.tcl) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
+    --settings $(wildcard flow/*.tcl) $(LEVEL_SETTINGS) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
 RESET_FANIN_CHECK = timeout 600 $(CHECK_PYTHON) checks/reset_fanin_check.py \
     --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
 READY_FANOUT_CHECK = timeout 600 $(CHECK_PYTHON) checks/ready_fanout_check.py \
@@ -30,7 +30,7 @@ SUPPLY_CHECK = timeout 600 $(CHECK_PYTHON) checks/supply_figures.py --def $(GRID
 .PHONY: check-floorplan check-reset-fanin check-ready-fanout check-grid-current check-clock-tree \
         check-supply supply-corners supply-typ supply-fast check-top-metal \
         check-selftest selftest-floorplan selftest-reset-fanin selftest-ready-fanout \
-        selftest-grid-current selftest-clock-tree selftest-supply selftest-top-metal
+        selftest-grid-current selftest-clock-tree selftest-clock-offset selftest-supply selftest-top-metal
 
 check-floorplan:
 	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) --pins flow/vaa.pins
@@ -68,12 +68,14 @@ check-supply:
 # Insertion delay and skew of the routed tree, from the flow's own extraction
 CLOCK_LAYOUT ?= $(FLOW_DIR)/final.def
 CLOCK_PARASITICS ?= $(FLOW_DIR)/final.spef
-CLOCK_TREE_CHECK = timeout 600 openroad -no_splash -exit $(abspath checks/clock_tree_check.tcl)
+CLOCK_SETTINGS ?= $(LEVEL_SETTINGS)
+CLOCK_TREE_CHECK = CLOCK_PERIOD=$(CORE_PERIOD_NS) timeout 600 openroad -no_splash -exit $(abspath checks/clock_tree_check.tcl)
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)/clock
 	cd $(CHECK_DIR)/clock && CLOCK_DEF=$(abspath $(CLOCK_LAYOUT)) CLOCK_SPEF=$(abspath $(CLOCK_PARASITICS)) \
-	  $(CLOCK_TREE_CHECK) > clock.log 2>&1; status=$$?; grep -e '^clock' -e 'CLOCK TREE' clock.log; \
+	  CLOCK_SETTINGS=$(abspath $(CLOCK_SETTINGS)) $(CLOCK_TREE_CHECK) > clock.log 2>&1; status=$$?; \
+	  grep -e '^clock' -e 'CLOCK TREE' clock.log; \
 	  test $$status -eq 0 && grep -q '^CLOCK TREE PASS' clock.log
 
 # Nothing on TopMetal2 or TopVia2 in the filled GDS, the routed DEF and the abstract, which
@@ -85,7 +87,7 @@ TOP_METAL_CHECK = timeout 600 $(PYTHON_EXE) checks/top_metal_check.py --layer-ma
     --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
 
 check-top-metal:
-	$(TOP_METAL_CHECK) --gds $(TOP_METAL_GDS) --def $(TOP_METAL_DEF) --lef views/vaa_top.lef \
+	$(TOP_METAL_CHECK) --gds $(TOP_METAL_GDS) --def $(TOP_METAL_DEF) --lef $(VIEW_TEXT_DIR)/vaa_top.lef \
 	  --built-lef $(VIEW_DIR)/vaa_top.lef
 
 # Density of the filled block
@@ -139,7 +141,7 @@ define expect_failure
 endef
 
 check-selftest: selftest-floorplan selftest-reset-fanin selftest-ready-fanout selftest-grid-current \
-                selftest-clock-tree selftest-supply \
+                selftest-clock-tree selftest-supply selftest-drop-in \
                 selftest-scan selftest-xprop
 	@echo "selftest: every check failed on its bad input"
 
@@ -168,16 +170,46 @@ selftest-supply:
 # The placed layout has no tree yet, so its skew is far over the bar
 selftest-clock-tree:
 	@mkdir -p $(SELFTEST_DIR)/clock
-	$(call expect_failure,clock_tree,(cd $(SELFTEST_DIR)/clock && CLOCK_DEF=$(abspath $(CHECK_LAYOUT)) CLOCK_SPEF= $(CLOCK_TREE_CHECK)),clock clk_core: FAIL)
+	$(call expect_failure,clock_tree,(cd $(SELFTEST_DIR)/clock && CLOCK_DEF=$(abspath $(CHECK_LAYOUT)) CLOCK_SPEF= \
+	  CLOCK_SETTINGS=$(abspath $(CLOCK_SETTINGS)) $(CLOCK_TREE_CHECK)),clock clk_core: FAIL)
+
+# The routed tree against settings that give the cube banks 1 ns more early clock than the
+# level designs. It needs the routed block, so it runs with the views' self-test.
+selftest-clock-offset:
+	@mkdir -p $(SELFTEST_DIR)/clock_offset
+	$(CHECK_PYTHON) checks/make_bad_inputs.py offset $(LEVEL_SETTINGS) $(SELFTEST_DIR)/clock_offset/settings.tcl \
+	  RM_IHPSG13_1P_512x64_c2_bm_bist
+	$(call expect_failure,clock_offset,(cd $(SELFTEST_DIR)/clock_offset && CLOCK_DEF=$(abspath $(CLOCK_LAYOUT)) \
+	  CLOCK_SPEF=$(abspath $(CLOCK_PARASITICS)) CLOCK_SETTINGS=settings.tcl $(CLOCK_TREE_CHECK)),macro g_bank.*: FAIL. offset)
 
 # A filled GDS with one TopMetal2 rectangle in its top cell, and an abstract with one
 # TopMetal2 obstruction. It needs the routed block, so it runs with the views' self-test.
 selftest-top-metal:
 	@mkdir -p $(SELFTEST_DIR)
 	$(PYTHON_EXE) checks/view_bad_inputs.py gds $(TOP_METAL_GDS) $(SELFTEST_DIR)/top_metal.gds $(KIT_LAYER_MAP)
-	$(PYTHON_EXE) checks/view_bad_inputs.py obstruction views/vaa_top.lef $(SELFTEST_DIR)/top_metal.lef
+	$(PYTHON_EXE) checks/view_bad_inputs.py obstruction $(VIEW_TEXT_DIR)/vaa_top.lef $(SELFTEST_DIR)/top_metal.lef
 	$(call expect_failure,top_metal_gds,$(TOP_METAL_CHECK) --gds $(SELFTEST_DIR)/top_metal.gds,FAIL  GDS .*: 1 TopMetal2 shape in cell vaa_top)
 	$(call expect_failure,top_metal_lef,$(TOP_METAL_CHECK) --lef $(SELFTEST_DIR)/top_metal.lef,FAIL  LEF .*: 1 TopMetal2 or TopVia2 obstruction)
+
+# Drop-in replacement
+# The level's committed abstract and pin file must match those of vaa, which every grade
+# replaces in the chip. For vaa itself they are read against themselves.
+DROP_IN_LEF ?= $(VIEW_TEXT_DIR)/vaa_top.lef
+DROP_IN_PINS ?= $(VIEW_TEXT_DIR)/vaa.pins
+DROP_IN_CHECK = timeout 600 $(CHECK_PYTHON) checks/drop_in_check.py --reference-lef views/vaa_top.lef \
+    --reference-pins views/vaa.pins
+
+.PHONY: check-drop-in selftest-drop-in
+
+check-drop-in:
+	$(DROP_IN_CHECK) --lef $(DROP_IN_LEF) --pins $(DROP_IN_PINS)
+
+# The abstract with cw_data[7] one Metal2 track along the south edge
+selftest-drop-in:
+	@mkdir -p $(SELFTEST_DIR)
+	$(CHECK_PYTHON) checks/view_bad_inputs.py track $(DROP_IN_LEF) $(SELFTEST_DIR)/drop_in.lef 'cw_data[7]' \
+	  $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
+	$(call expect_failure,drop_in,$(DROP_IN_CHECK) --lef $(SELFTEST_DIR)/drop_in.lef --pins $(DROP_IN_PINS),FAIL  pin cw_data\[7\]: Metal2 RECT)
 
 # Hand-off views
 # The text views as committed, read back against the routed block and into an empty top.
@@ -236,7 +268,7 @@ check-view-sdc:
 	@status=0; for mode in func shift; do \
 	  for corner in slow fast; do \
 	    for source in project hand-off; do \
-	      sdc=$$(test $$source = project && echo constraints/vaa_$$mode.sdc || echo $(VIEW_TEXT_DIR)/vaa_$${mode}_$$corner.sdc); \
+	      sdc=$$(test $$source = project && echo constraints/$(LEVEL)_$$mode.sdc || echo $(VIEW_TEXT_DIR)/vaa_$${mode}_$$corner.sdc); \
 	      $(call VIEW_FLAT_SLACKS,$$sdc,$$corner,$(VIEW_CHECK_DIR)/sdc/$${source}_$${mode}_$$corner.tsv) \
 	        || { echo "check-view-sdc: timing $$sdc at $$corner failed"; status=1; }; \
 	    done; \
@@ -274,7 +306,7 @@ check-view-top:
 # that lack their derates. Each check's good tables are timed again beside the bad ones.
 VIEW_BAD = $(SELFTEST_DIR)/views
 
-selftest-views: selftest-top-metal
+selftest-views: selftest-top-metal selftest-clock-offset
 	@$(VIEW_MAKE_WRAPPER) && mkdir -p $(VIEW_BAD) && rm -f $(VIEW_BAD)/*.tsv
 	for corner in slow fast; do \
 	  $(CHECK_PYTHON) checks/view_bad_inputs.py sdc $(VIEW_TEXT_DIR)/vaa_func_$$corner.sdc $(VIEW_BAD)/vaa_func_$$corner.sdc \
@@ -287,7 +319,7 @@ selftest-views: selftest-top-metal
 	$(CHECK_PYTHON) checks/view_bad_inputs.py derates $(VIEW_TEXT_DIR)/vaa_top_slow.lib $(VIEW_BAD)/vaa_top_slow_derates.lib
 	$(CHECK_PYTHON) checks/view_bad_inputs.py obstruction $(VIEW_TEXT_DIR)/vaa_top.lef $(VIEW_BAD)/vaa_top_obstructed.lef
 	for corner in slow fast; do \
-	  $(call VIEW_FLAT_SLACKS,constraints/vaa_func.sdc,$$corner,$(VIEW_BAD)/project_$$corner.tsv) || exit 1; \
+	  $(call VIEW_FLAT_SLACKS,$(firstword $(FUNC_SDC)),$$corner,$(VIEW_BAD)/project_$$corner.tsv) || exit 1; \
 	  $(call VIEW_FLAT_SLACKS,$(VIEW_BAD)/vaa_func_$$corner.sdc,$$corner,$(VIEW_BAD)/bad_$$corner.tsv) || exit 1; \
 	done
 	$(call VIEW_FLAT_SLACKS,$(VIEW_TEXT_DIR)/vaa_func_slow.sdc,slow,$(VIEW_BAD)/flat_slow.tsv)

@@ -1,5 +1,7 @@
-# Clock tree insertion delay and skew at the slow corner, as doc/floorplan.rst defines them
-# Run by openroad with CLOCK_DEF, CLOCK_SPEF (empty for none) and FLOW_HOME set.
+# Clock tree insertion delay and skew at the slow corner, as the specification defines them
+# (Clocks, resets and modes)
+# Run by openroad with CLOCK_DEF, CLOCK_SPEF (empty for none), CLOCK_PERIOD (clk_core, ns),
+# CLOCK_SETTINGS (the level's layout settings) and FLOW_HOME set.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 foreach lef {sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
@@ -13,21 +15,73 @@ if {$::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
 }
 
+# Designed early clocks of the level, by macro master
+source $::env(CLOCK_SETTINGS)
+
 # Functional clocks, propagated through the tree
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
-create_clock -name pclk -period 20.0 [get_ports pclk]
+set periods [list clk_core $::env(CLOCK_PERIOD) pclk 20.0]
+dict for {clock period} $periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Bars: clock, longest insertion delay, largest skew (ns)
-set bars {
-    clk_core 2.55 0.43
-    pclk     6.00 1.00
+# Bars as shares of the period: insertion 30%, skew 5%
+set insertion_share 0.30
+set skew_share 0.05
+
+# A macro with a designed early clock must lead its read registers by the level's offset or
+# by up to 0.3 ns more. The offset is a minimum, because the read path out of the macro is
+# planned on it. The tree stage hangs the macro's clock pin on the lowest tree net that
+# arrives early enough, so part of one more tree stage can come on top, and every path into
+# the macro loses what the offset gains.
+set offset_margin 0.3
+
+proc clock_pin {inst} {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock]} { return $pin }
+    }
+    return ""
 }
 
+# Mean late clock arrival at the registers that the macro's outputs reach
+proc read_registers {inst} {
+    set total 0.0
+    set count 0
+    foreach end [get_fanout -from [get_pins -quiet [get_full_name $inst]/A_DOUT*] -endpoints_only] {
+        set register [get_cells -quiet [file dirname [get_full_name $end]]]
+        if {![llength $register] || [set pin [clock_pin $register]] eq ""} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} { return {} }
+    list [expr {$total / $count}] $count
+}
+
+# Macros with a designed early clock, by clock pin
 set failures 0
-foreach {clock insertion_bar skew_bar} $bars {
+set early_macros {}
+foreach {master offset} $::macro_clock_offsets {
+    set insts [get_cells -quiet -filter "ref_name == $master" *]
+    if {![llength $insts]} {
+        puts "clock macros: FAIL, no instance of $master, which the level gives an early clock"
+        incr failures
+    }
+    foreach inst $insts {
+        set pin [clock_pin $inst]
+        if {$pin eq ""} {
+            puts "clock macros: FAIL, [get_full_name $inst] has no clock pin"
+            incr failures
+            continue
+        }
+        dict set early_macros [get_full_name $pin] [list $inst $offset]
+    }
+}
+
+dict for {clock period} $periods {
+    set insertion_bar [expr {$insertion_share * $period}]
+    set skew_bar [expr {$skew_share * $period}]
     set report [file join [pwd] [pid].$clock.latency]
     report_clock_latency -clock $clock > $report
     set file [open $report]
@@ -43,13 +97,82 @@ foreach {clock insertion_bar skew_bar} $bars {
     }
     set insertion [lindex $latency_lines 2]
     set skew [lindex $skew_lines 1]
+
+    # Sinks of the clock, and the designed macros among them
+    set sinks [all_registers -clock $clock -clock_pins]
+    set designed {}
+    if {[dict size $early_macros]} {
+        foreach sink $sinks {
+            set name [get_full_name $sink]
+            if {[dict exists $early_macros $name]} {
+                dict set designed $name [dict get $early_macros $name]
+                dict unset early_macros $name
+            }
+        }
+    }
+
+    # The skew leaves out the designed macros. Their offset is no skew, and the read of
+    # the latencies by query must agree with the report over every sink first.
+    set skew_note ""
+    if {[dict size $designed]} {
+        set late -1e9
+        set early 1e9
+        set kept_late -1e9
+        set kept_early 1e9
+        foreach sink $sinks {
+            set max [get_property $sink arrival_max_rise]
+            set min [get_property $sink arrival_min_rise]
+            set late [expr {max($late, $max)}]
+            set early [expr {min($early, $min)}]
+            if {![dict exists $designed [get_full_name $sink]]} {
+                set kept_late [expr {max($kept_late, $max)}]
+                set kept_early [expr {min($kept_early, $min)}]
+            }
+        }
+        if {abs($late - $insertion) > 0.006 || abs(($late - $early) - $skew) > 0.006} {
+            puts [format "clock %s: FAIL, the sinks' latencies (%.3f ns, skew %.3f ns) disagree with the report" \
+                $clock $late [expr {$late - $early}]]
+            incr failures
+            continue
+        }
+        set skew [expr {$kept_late - $kept_early}]
+        set skew_note [format " without %d macros of designed offset" [dict size $designed]]
+    }
+
     set verdict pass
     if {$insertion > $insertion_bar || $skew > $skew_bar} {
         set verdict FAIL
         incr failures
     }
-    puts [format "clock %s: %s, insertion %.3f ns (at most %.2f), skew %.3f ns (at most %.2f)" \
-        $clock $verdict $insertion $insertion_bar $skew $skew_bar]
+    puts [format "clock %s: %s, insertion %.3f ns (at most %.3f), skew%s %.3f ns (at most %.3f)" \
+        $clock $verdict $insertion $insertion_bar $skew_note $skew $skew_bar]
+
+    # Offset of each designed macro against its read registers
+    dict for {name entry} $designed {
+        lassign $entry inst offset
+        set macro [get_full_name $inst]
+        set registers [read_registers $inst]
+        if {![llength $registers]} {
+            puts "clock $clock macro $macro: FAIL, its outputs reach no register"
+            incr failures
+            continue
+        }
+        lassign $registers mean count
+        set measured [expr {$mean - [get_property [get_pins $name] arrival_max_rise]}]
+        set high [expr {$offset + $offset_margin}]
+        set verdict pass
+        if {$measured < $offset - 0.0005 || $measured > $high + 0.0005} {
+            set verdict FAIL
+            incr failures
+        }
+        puts [format "clock %s macro %s: %s, offset %.3f ns before its %d read registers (designed %.3f, at most %.3f)" \
+            $clock $macro $verdict $measured $count $offset $high]
+    }
+}
+
+dict for {name entry} $early_macros {
+    puts "clock macros: FAIL, $name is a sink of no clock"
+    incr failures
 }
 
 if {$failures} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Copies of a netlist, of the RTL or of a density report with one planted fault, for the
-# checks' self-test
+# Copies of a netlist, of the RTL, of a density report or of the layout settings with one
+# planted fault, for the checks' self-test
 
 import re
 import shutil
@@ -104,6 +104,20 @@ def density_marker(report, output, rule):
     print(f"{output}: one {rule} marker added")
 
 
+def early_macro(settings, output, master):
+    """Layout settings whose designed early clock of the master is 1 ns more than built"""
+    text = design.read_text(settings)
+    found = re.search(r"^set macro_clock_offsets \{([^}]*)\}", text, re.M)
+    if found is None:
+        raise design.CheckError(f"{settings} sets no macro_clock_offsets")
+    words = found.group(1).split()
+    offsets = dict(zip(words[::2], (float(word) for word in words[1::2])))
+    offsets[master] = offsets.get(master, 0.0) + 1.0
+    listed = " ".join(f"{name} {offset:g}" for name, offset in offsets.items())
+    Path(output).write_text(text[:found.start()] + f"set macro_clock_offsets {{{listed}}}" + text[found.end():])
+    print(f"{output}: {master} now has a designed early clock of {offsets[master]:g} ns")
+
+
 if __name__ == "__main__":
     try:
         if sys.argv[1] == "scan":
@@ -116,10 +130,12 @@ if __name__ == "__main__":
             count_without_reset(*sys.argv[2:4])
         elif sys.argv[1] == "density":
             density_marker(*sys.argv[2:5])
+        elif sys.argv[1] == "offset":
+            early_macro(*sys.argv[2:5])
         else:
             raise design.CheckError(f"no fault named {sys.argv[1]}")
     except (design.CheckError, IndexError, TypeError, StopIteration) as error:
         print(f"bad inputs: {error}")
         print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | ready NETLIST OUT | "
-              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE")
+              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE | offset SETTINGS OUT MASTER")
         sys.exit(1)

@@ -40,6 +40,33 @@ def buried_pin(lef, output, pin):
     print(f"{pin}: moved from ({rects[0].group(1)}, {rects[0].group(2)}) to ({x0:g}, {y0:g})")
 
 
+def pin_off_track(lef, output, pin, tech_lef):
+    """The pin's shape moved along its edge by one routing track of its layer"""
+    text = Path(lef).read_text()
+    block = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.S | re.M)
+    if not block:
+        raise BadInputError(f"{lef} has no pin {pin}")
+    layer = re.search(r"^\s*LAYER (\S+) ;", block.group(0), re.M)
+    rects = list(re.finditer(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", block.group(0)))
+    if layer is None or len(rects) != 1:
+        raise BadInputError(f"{pin} has {len(rects)} shapes, not one on one layer")
+    rule = re.search(rf"^LAYER {re.escape(layer.group(1))}\n(.*?)^END {re.escape(layer.group(1))}\n",
+                     Path(tech_lef).read_text(), re.S | re.M)
+    pitch = re.search(r"^\s*PITCH\s+([\d.]+)\s*;", rule.group(1), re.M) if rule else None
+    if pitch is None:
+        raise BadInputError(f"{tech_lef} gives no single pitch for {layer.group(1)}")
+    step = float(pitch.group(1))
+    x0, y0, x1, y1 = map(float, rects[0].groups())
+    if y0 <= x0:
+        x0, x1 = x0 + step, x1 + step
+    else:
+        y0, y1 = y0 + step, y1 + step
+    moved = block.group(0).replace(rects[0].group(0), f"RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;")
+    Path(output).write_text(text[:block.start()] + moved + text[block.end():])
+    print(f"{pin}: moved one {layer.group(1)} track ({step:g} um) from ({rects[0].group(1)}, "
+          f"{rects[0].group(2)}) to ({x0:g}, {y0:g})")
+
+
 def top_obstruction(lef, output):
     """One TopMetal2 obstruction across the block, between the first two bands of supply pins"""
     text = Path(lef).read_text()
@@ -134,12 +161,14 @@ def outputs_without_derates(liberty, output):
 
 
 if __name__ == "__main__":
-    faults = {"sdc": faster_input, "lef": buried_pin, "liberty": dropped_arc, "obstruction": top_obstruction,
-              "gds": top_metal_shape, "reset": reset_arc, "derates": outputs_without_derates}
+    faults = {"sdc": faster_input, "lef": buried_pin, "track": pin_off_track, "liberty": dropped_arc,
+              "obstruction": top_obstruction, "gds": top_metal_shape, "reset": reset_arc,
+              "derates": outputs_without_derates}
     try:
         faults[sys.argv[1]](*sys.argv[2:])
     except (BadInputError, OSError, KeyError, IndexError, TypeError, RuntimeError) as error:
         print(f"bad inputs: {error}")
-        print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | liberty LIB OUT PIN | "
-              "obstruction LEF OUT | gds GDS OUT MAP | reset LIB OUT RESET PIN | derates LIB OUT")
+        print("usage: view_bad_inputs.py sdc SDC OUT | lef LEF OUT PIN | track LEF OUT PIN TECH_LEF | "
+              "liberty LIB OUT PIN | obstruction LEF OUT | gds GDS OUT MAP | reset LIB OUT RESET PIN | "
+              "derates LIB OUT")
         sys.exit(1)

@@ -3,7 +3,7 @@
 
 module vaa_xprop_tb;
 
-  localparam realtime CORE_PERIOD = 8.51;
+  parameter realtime CORE_PERIOD = 8.51;
   localparam realtime APB_PERIOD = 20.0;
   localparam int RESET_EDGES = 8;
   localparam int CHECK_CYCLES = 200;
@@ -87,6 +87,7 @@ module vaa_xprop_tb;
   // The block starts from X with both clocks running. Each reset is asserted away
   // from its clock's edges, held for RESET_EDGES edges and released mid-cycle.
   initial begin
+    $display("XPROP clk_core period %0.3f ns", CORE_PERIOD);
     repeat (3) @(negedge pclk);
     #1 rst_core_n = 1'b0;
     presetn = 1'b0;
