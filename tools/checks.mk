@@ -19,7 +19,8 @@ SCAN_SIM = timeout 900 poppy sim -nospecify -DFUNCTIONAL --threads $(CHECK_THREA
 
 # Four-state reset on the RTL
 XPROP_RTL ?= $(sort $(wildcard rtl/*.sv))
-XPROP_SIM = timeout 600 poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads $(CHECK_THREADS) --top vaa_xprop_tb --seed 1
+XPROP_SIM = timeout 600 poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads $(CHECK_THREADS) --top vaa_xprop_tb --seed 1 \
+    -GCORE_PERIOD=$(CORE_PERIOD_NS)
 
 .PHONY: check-scan check-xprop scan-chain-list selftest-scan selftest-xprop
 
