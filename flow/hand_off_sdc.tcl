@@ -91,13 +91,25 @@ proc plain_lines {line} {
     return [list [string trimleft $line]]
 }
 
+# Numbers that the constraints compute, such as a share of the period, are put in first
+proc numbers_in {line} {
+    while {[regexp {\[expr \{([^\}]*)\}\]} $line match formula]} {
+        foreach {name_match name} [regexp -all -inline {\$(\w+)} $formula] {
+            if {![info exists ::objects($name)]} { error "\$$name has no value in '$line'" }
+            set formula [string map [list $name_match $::objects($name)] $formula]
+        }
+        set line [string map [list $match [format %.6g [expr $formula]]] $line]
+    }
+    return $line
+}
+
 proc expand {path} {
     set file [open $path]
     set lines [split [string trimright [read $file]] "\n"]
     close $file
     set output {}
     foreach line $lines {
-        foreach line [plain_lines $line] {
+        foreach line [plain_lines [numbers_in $line]] {
             if {[string match "#*" $line]} {
                 lappend output $line
                 continue
@@ -105,9 +117,6 @@ proc expand {path} {
             foreach {match name} [regexp -all -inline {\$(\w+)} $line] {
                 if {![info exists ::objects($name)]} { error "$path: \$$name has no value to put in" }
                 set line [string map [list $match $::objects($name)] $line]
-            }
-            while {[regexp {\[expr \{([^\}]*)\}\]} $line match formula]} {
-                set line [string map [list $match [format %.6g [expr $formula]]] $line]
             }
             if {[regexp {\$|\{\*\}|^(source|if|set|proc|foreach)\s} $line]} {
                 error "$path: no plain SDC for '$line'"
