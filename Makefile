@@ -133,6 +133,36 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
 $(FLOW_DIR)/final_filled.gds: $(FLOW_DIR)/fill.key
 	FILL_THREADS=$(FLOW_THREADS) $(PYTHON_EXE) flow/fill.py $(FLOW_DIR)/final.gds $@ 2>&1 | tee $(FLOW_DIR)/fill.log
 
+# Timing with and without the metal fill, which is taken as grounded VSS wiring in a copy of the DEF
+.PHONY: fill-timing
+FILL_TIMING_DIR := $(FLOW_DIR)/fill_timing
+fill-timing: $(FLOW_DIR)/fill_timing.txt
+
+$(FLOW_DIR)/fill_timing.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds \
+    $(FLOW_DIR)/final_filled.gds $(LAYOUT_SETUP) $(FUNC_SDC) flow/fill_def.py flow/extract.tcl flow/fill_timing.tcl
+	rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
+	$(PYTHON_EXE) flow/fill_def.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_filled.gds $(FLOW_DIR)/final.def \
+	    $(FILL_TIMING_DIR)/filled.def 2>&1 | tee $(FILL_TIMING_DIR)/fill_def.log
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$(FILL_TIMING_DIR)/routed.spef \
+	    EXTRACT_FAST_SPEF=$(FILL_TIMING_DIR)/routed_fast.spef $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FILL_TIMING_DIR)/routed_extract.log
+	EXTRACT_DEF=$(FILL_TIMING_DIR)/filled.def EXTRACT_SPEF=$(FILL_TIMING_DIR)/filled.spef \
+	    EXTRACT_FAST_SPEF=$(FILL_TIMING_DIR)/filled_fast.spef $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FILL_TIMING_DIR)/filled_extract.log
+	FLOW_BUILD=$(FLOW_DIR) FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_TIMING_LEVEL=$(LEVEL) FILL_TIMING_OUTPUT=$@ \
+	    $(LAYOUT) flow/fill_timing.tcl 2>&1 | tee $(FILL_TIMING_DIR)/timing.log
+	test -s $@
+
+# Bad inputs: the filled GDS given as the routed one, and the routed parasitics given as the filled ones
+.PHONY: selftest-fill-timing
+selftest-fill-timing: $(FLOW_DIR)/fill_timing.txt
+	rm -rf $(SELFTEST_DIR)/fill_timing && mkdir -p $(SELFTEST_DIR)/fill_timing
+	$(call expect_failure,fill-def,$(PYTHON_EXE) flow/fill_def.py $(FLOW_DIR)/final_filled.gds $(FLOW_DIR)/final_filled.gds \
+	    $(FLOW_DIR)/final.def $(SELFTEST_DIR)/fill_timing/filled.def,already has shapes on fill layer)
+	for name in routed routed_fast; do ln -s $(abspath $(FILL_TIMING_DIR))/$$name.spef $(SELFTEST_DIR)/fill_timing/$$name.spef; done
+	ln -s routed.spef $(SELFTEST_DIR)/fill_timing/filled.spef
+	ln -s routed_fast.spef $(SELFTEST_DIR)/fill_timing/filled_fast.spef
+	$(call expect_failure,fill-timing,FLOW_BUILD=$(FLOW_DIR) FILL_TIMING_DIR=$(SELFTEST_DIR)/fill_timing FILL_TIMING_LEVEL=$(LEVEL) \
+	    FILL_TIMING_OUTPUT=$(SELFTEST_DIR)/fill_timing/fill_timing.txt $(LAYOUT) flow/fill_timing.tcl,does not see the fill)
+
 # Hand-off views
 include flow/views.mk
 
