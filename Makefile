@@ -151,7 +151,14 @@ $(FLOW_DIR)/fill_timing.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_
 	    $(LAYOUT) flow/fill_timing.tcl 2>&1 | tee $(FILL_TIMING_DIR)/timing.log
 	test -s $@
 
-# Bad inputs: the filled GDS given as the routed one, and the routed parasitics given as the filled ones
+# The own check: no slack may fall under zero with the fill
+.PHONY: check-fill-timing
+check-fill-timing: $(FLOW_DIR)/fill_timing.txt
+	grep -e '^FILL TIMING' $<
+	grep -q '^FILL TIMING PASS' $<
+
+# Bad inputs: the filled GDS given as the routed one, the routed parasitics given as the filled
+# ones, and filled parasitics with every capacitance five times as large
 .PHONY: selftest-fill-timing
 selftest-fill-timing: $(FLOW_DIR)/fill_timing.txt
 	rm -rf $(SELFTEST_DIR)/fill_timing && mkdir -p $(SELFTEST_DIR)/fill_timing
@@ -162,6 +169,12 @@ selftest-fill-timing: $(FLOW_DIR)/fill_timing.txt
 	ln -s routed_fast.spef $(SELFTEST_DIR)/fill_timing/filled_fast.spef
 	$(call expect_failure,fill-timing,FLOW_BUILD=$(FLOW_DIR) FILL_TIMING_DIR=$(SELFTEST_DIR)/fill_timing FILL_TIMING_LEVEL=$(LEVEL) \
 	    FILL_TIMING_OUTPUT=$(SELFTEST_DIR)/fill_timing/fill_timing.txt $(LAYOUT) flow/fill_timing.tcl,does not see the fill)
+	rm -f $(SELFTEST_DIR)/fill_timing/filled*.spef
+	sed '0,/^\*C_UNIT .* PF$$/s//*C_UNIT 5.6 PF/' $(FILL_TIMING_DIR)/filled.spef > $(SELFTEST_DIR)/fill_timing/filled.spef
+	sed '0,/^\*C_UNIT .* PF$$/s//*C_UNIT 4.4 PF/' $(FILL_TIMING_DIR)/filled_fast.spef > $(SELFTEST_DIR)/fill_timing/filled_fast.spef
+	$(call expect_failure,fill-timing-verdict,(FLOW_BUILD=$(FLOW_DIR) FILL_TIMING_DIR=$(SELFTEST_DIR)/fill_timing \
+	    FILL_TIMING_LEVEL=$(LEVEL) FILL_TIMING_OUTPUT=$(SELFTEST_DIR)/fill_timing/fill_timing.txt $(LAYOUT) flow/fill_timing.tcl && \
+	    grep -q '^FILL TIMING PASS' $(SELFTEST_DIR)/fill_timing/fill_timing.txt),FILL TIMING FAIL)
 
 # Hand-off views
 include flow/views.mk
@@ -172,8 +185,8 @@ include flow/views.mk
 # drop run again at the typical and fast corners for the supply checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
-              check-grid-current check-supply check-top-metal check-views check-drop-in check-selftest \
-              selftest-views
+              check-grid-current check-supply check-top-metal check-views check-drop-in check-fill-timing \
+              check-selftest selftest-views selftest-fill-timing
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 

@@ -178,7 +178,7 @@ selftest-clock-tree:
 selftest-clock-offset:
 	@mkdir -p $(SELFTEST_DIR)/clock_offset
 	$(CHECK_PYTHON) checks/make_bad_inputs.py offset $(LEVEL_SETTINGS) $(SELFTEST_DIR)/clock_offset/settings.tcl \
-	  RM_IHPSG13_1P_512x64_c2_bm_bist
+	  'g_bank*.u_bank.u_sram.u_macro'
 	$(call expect_failure,clock_offset,(cd $(SELFTEST_DIR)/clock_offset && CLOCK_DEF=$(abspath $(CLOCK_LAYOUT)) \
 	  CLOCK_SPEF=$(abspath $(CLOCK_PARASITICS)) CLOCK_SETTINGS=settings.tcl $(CLOCK_TREE_CHECK)),macro g_bank.*: FAIL. offset)
 

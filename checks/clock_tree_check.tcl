@@ -32,11 +32,13 @@ set insertion_share 0.30
 set skew_share 0.05
 
 # A macro with a designed early clock must lead its read registers by the level's offset or
-# by up to 0.3 ns more. The offset is a minimum, because the read path out of the macro is
-# planned on it. The tree stage hangs the macro's clock pin on the lowest tree net that
-# arrives early enough, so part of one more tree stage can come on top, and every path into
-# the macro loses what the offset gains.
-set offset_margin 0.3
+# by up to 0.5 ns more. The offset is a minimum, because the read path out of the macro is
+# planned on it. The tree stage feeds the macro from the lowest tree net that arrives early
+# enough, so up to two tree stages (about 0.2 ns each) can come on top, and the routed
+# wires move it by a few tenths more. Every path into the macro loses what the offset gains
+# and the read registers' hold as much, and both keep over 2.5 ns at 7.14 ns with no
+# offset, so 0.5 ns more is only a bound on a tree that went wrong.
+set offset_margin 0.5
 
 proc clock_pin {inst} {
     foreach pin [get_pins -of_objects $inst] {
@@ -62,10 +64,10 @@ proc read_registers {inst} {
 # Macros with a designed early clock, by clock pin
 set failures 0
 set early_macros {}
-foreach {master offset} $::macro_clock_offsets {
-    set insts [get_cells -quiet -filter "ref_name == $master" *]
+foreach {pattern offset} $::macro_clock_offsets {
+    set insts [get_cells -quiet $pattern]
     if {![llength $insts]} {
-        puts "clock macros: FAIL, no instance of $master, which the level gives an early clock"
+        puts "clock macros: FAIL, no instance matches $pattern, which the level gives an early clock"
         incr failures
     }
     foreach inst $insts {

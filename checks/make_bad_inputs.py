@@ -104,18 +104,18 @@ def density_marker(report, output, rule):
     print(f"{output}: one {rule} marker added")
 
 
-def early_macro(settings, output, master):
-    """Layout settings whose designed early clock of the master is 1 ns more than built"""
+def early_macro(settings, output, macros):
+    """Layout settings that give the macros 1 ns more designed early clock than built"""
     text = design.read_text(settings)
     found = re.search(r"^set macro_clock_offsets \{([^}]*)\}", text, re.M)
     if found is None:
         raise design.CheckError(f"{settings} sets no macro_clock_offsets")
     words = found.group(1).split()
     offsets = dict(zip(words[::2], (float(word) for word in words[1::2])))
-    offsets[master] = offsets.get(master, 0.0) + 1.0
+    offsets[macros] = offsets.get(macros, 0.0) + 1.0
     listed = " ".join(f"{name} {offset:g}" for name, offset in offsets.items())
     Path(output).write_text(text[:found.start()] + f"set macro_clock_offsets {{{listed}}}" + text[found.end():])
-    print(f"{output}: {master} now has a designed early clock of {offsets[master]:g} ns")
+    print(f"{output}: {macros} now has a designed early clock of {offsets[macros]:g} ns")
 
 
 if __name__ == "__main__":
@@ -137,5 +137,5 @@ if __name__ == "__main__":
     except (design.CheckError, IndexError, TypeError, StopIteration) as error:
         print(f"bad inputs: {error}")
         print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | ready NETLIST OUT | "
-              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE | offset SETTINGS OUT MASTER")
+              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE | offset SETTINGS OUT MACROS")
         sys.exit(1)

@@ -17,10 +17,15 @@ set ::clock_tree_built 1
 read_sdc $::func_sdc
 
 # Designed early clock of the macros
-# Each macro of a master in the level's list leaves the branch that the tree builder gave it
-# and hangs on the tree net whose arrival lies the listed offset or more before the mean
-# arrival at its read registers. The lowest such net is taken, so that the macro's own
-# delay below the split is its wire alone. Arrivals are late ones at the slow corner.
+# Each macro that the level's list names leaves the branch that the tree builder gave it.
+# A buffer of its own, placed at the driver of a higher tree net, feeds it from there, so
+# that the macro's long wire loads only that buffer and the tree's other sinks keep their
+# arrivals. The lowest net of the common tree (one with other loads) that gives the listed
+# offset before the mean arrival at the macro's read registers is taken, to keep the branch
+# below the split short. Arrivals are
+# late ones at the slow corner.
+set macro_branch_buffer sg13g2_buf_16
+
 proc clock_pin {inst} {
     foreach pin [get_pins -of_objects [get_cells $inst]] {
         if {[get_property $pin is_register_clock]} { return [get_full_name $pin] }
@@ -42,56 +47,71 @@ proc read_register_arrival {inst} {
     list [expr {$total / $count}] $count
 }
 
+proc input_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { return $term }
+    }
+    error "[$inst getName] has no input"
+}
+
 # Nets from the macro's clock pin up to the root, each with the arrival at its driver
 proc tree_nets {pin} {
-    set block [ord::get_db_block]
-    set net [[$block findITerm $pin] getNet]
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
     set nets {}
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set output [get_pins [$driver getName]]
-        lappend nets [list $net [get_property $output arrival_max_rise] [$driver getInst]]
-        set input [lindex [lmap pin_term [[$driver getInst] getITerms] {
-            expr {[$pin_term isInputSignal] ? $pin_term : [continue]}
-        }] 0]
-        set net [$input getNet]
+        lappend nets [list $net [get_property [get_pins [$driver getName]] arrival_max_rise] [$driver getInst]]
+        set net [[input_term [$driver getInst]] getNet]
     }
     return $nets
 }
 
+# Buffers that drive nothing any more go, up to the net that still has loads
+proc remove_dead_branch {net} {
+    while {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set upper [[input_term $driver] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
 if {[llength $::macro_clock_offsets]} { estimate_parasitics -placement }
-set macro_report [list [format "%-42s %8s %8s %8s %8s %8s" macro target registers before after offset]]
-foreach {master offset} $::macro_clock_offsets {
-    foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+set macro_report [list [format "%-46s %7s %9s %7s %7s %7s  %s" macro target registers before after offset split]]
+set branches 0
+foreach {pattern offset} $::macro_clock_offsets {
+    set macros [get_cells -quiet $pattern]
+    if {![llength $macros]} { error "no macro matches $pattern" }
+    foreach inst $macros {
         set name [get_full_name $inst]
         set pin [clock_pin $name]
         lassign [read_register_arrival $name] registers count
         set before [get_property [get_pins $pin] arrival_max_rise]
         set target [expr {$registers - $offset}]
-        # Move the pin up the tree until the offset holds with the macro's own wire and load,
-        # then take out the buffers that drove only the macro
         set term [[ord::get_db_block] findITerm $pin]
         set after $before
+        set split ""
         foreach entry [tree_nets $pin] {
-            lassign $entry net arrival
-            if {$arrival > $target} continue
+            lassign $entry net arrival driver
+            if {$arrival > $target || [llength [$net getITerms]] < 3} continue
             set old [$term getNet]
             $term disconnect
             $term connect $net
-            while {$old ne $net && [llength [$old getITerms]] == 1} {
-                set driver [[$old getFirstOutput] getInst]
-                set input [lindex [lmap pin_term [$driver getITerms] { expr {[$pin_term isInputSignal] ? $pin_term : [continue]} }] 0]
-                set upper [$input getNet]
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $old
-                set old $upper
-            }
+            remove_dead_branch $old
+            set box [$driver getBBox]
+            set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            incr branches
+            insert_buffer -buffer_cell $macro_branch_buffer -load_pins [get_pins $pin] -location $location \
+                -buffer_name macro_clock_$branches -net_name macro_clock_$branches
             estimate_parasitics -placement
             set after [get_property [get_pins $pin] arrival_max_rise]
+            set split [$net getName]
+            puts [format "macro clock: %s from %s (%.3f ns) arrives at %.3f ns" $name $split $arrival $after]
             if {$registers - $after >= $offset} break
         }
         if {$registers - $after < $offset} { error "no tree net of $name arrives $offset ns before its $count read registers" }
-        lappend macro_report [format "%-42s %8.3f %8.3f %8.3f %8.3f %8.3f" $name $offset $registers $before $after \
-            [expr {$registers - $after}]]
+        lappend macro_report [format "%-46s %7.3f %9.3f %7.3f %7.3f %7.3f  %s" $name $offset $registers $before $after \
+            [expr {$registers - $after}] $split]
     }
 }
 set file [open $build/cts_macro_clocks.rpt w]

@@ -46,7 +46,7 @@ if {![needs_repair]} {
     puts "ECO: nothing violates, the routed database passes through unchanged"
     write_db $build/eco.odb
     write_def $build/eco.def
-    return
+    exit
 }
 
 # Repair

@@ -9,8 +9,14 @@ set shift_sdc constraints/vaa140_shift.sdc
 set max_transition 0.5
 set max_wire_length 400
 
-# Designed early clock of the cube banks, in ns before their read registers' mean
-# arrival. The staging and matrix SRAMs keep the common tree.
+# Area that timing repair may spend for each percent of the period. The block has room,
+# and the ECO stage must reach its setup margin for the fill on the long staging wires.
+set repair_area_per_period 20
+
+# Designed early clock of SRAMs, by instance, in ns before their read registers' mean
+# arrival. Each offset is sized from the slacks of the macro's read and of its inputs
+# (the 140 MHz grade, Bank clock offset). The staging SRAM keeps the common tree.
 set macro_clock_offsets {
-    RM_IHPSG13_1P_512x64_c2_bm_bist 0.6
+    g_bank*.u_bank.u_sram.u_macro 0.6
+    u_pipe.u_coef_store.*.u_macro 0.4
 }

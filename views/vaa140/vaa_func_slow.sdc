@@ -45,46 +45,46 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
-# clk_core: mean arrival at the port registers 1.715 ns at the slow corner
-# reference u_pipe.u_rotator.product_i[6]$_DFF_P_/CLK, early 1.629 ns, late 1.800 ns
+# clk_core: mean arrival at the port registers 1.647 ns at the slow corner
+# reference u_pipe.u_coef_store.skid_head[77]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
 
 # Cube write stream
-set_input_delay -clock clk_core -max 5.201 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
-set_input_delay -clock clk_core -min 1.628 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -max 5.130 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -min 1.564 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
 
 # Detection port
-set_input_delay -clock clk_core -max 5.601 [get_ports {det_valid det_data[*]}]
-set_input_delay -clock clk_core -min 1.628 [get_ports {det_valid det_data[*]}]
-set_output_delay -clock clk_core -max 2.172 [get_ports det_ready]
-set_output_delay -clock clk_core -min -1.801 [get_ports det_ready]
+set_input_delay -clock clk_core -max 5.530 [get_ports {det_valid det_data[*]}]
+set_input_delay -clock clk_core -min 1.564 [get_ports {det_valid det_data[*]}]
+set_output_delay -clock clk_core -max 2.236 [get_ports det_ready]
+set_output_delay -clock clk_core -min -1.730 [get_ports det_ready]
 
 # Snapshot stream
-set_input_delay -clock clk_core -max 5.601 [get_ports snap_tready]
-set_input_delay -clock clk_core -min 1.628 [get_ports snap_tready]
-set_output_delay -clock clk_core -max 1.772 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
-set_output_delay -clock clk_core -min -1.801 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_input_delay -clock clk_core -max 5.530 [get_ports snap_tready]
+set_input_delay -clock clk_core -min 1.564 [get_ports snap_tready]
+set_output_delay -clock clk_core -max 1.836 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_output_delay -clock clk_core -min -1.730 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
-# pclk: mean arrival at the port registers 0.793 ns at the slow corner
-# reference u_cdc.access_wdata[9]$_DFF_P_/CLK, early 0.755 ns, late 0.834 ns
-set_input_delay -clock pclk -max 10.834 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_input_delay -clock pclk -min 0.754 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_output_delay -clock pclk -max 9.246 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.834 [get_ports {prdata[*] pready pslverr}]
+# pclk: mean arrival at the port registers 0.810 ns at the slow corner
+# reference u_cdc.access_wdata[2]$_DFF_P_/CLK, early 0.769 ns, late 0.850 ns
+set_input_delay -clock pclk -max 10.851 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay -clock pclk -min 0.769 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_output_delay -clock pclk -max 9.231 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.851 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
-# clk_core: mean arrival at the port registers 1.715 ns at the slow corner
-# reference u_pipe.u_rotator.product_i[6]$_DFF_P_/CLK, early 1.629 ns, late 1.800 ns
-set_input_delay -clock clk_core -max 3.586 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 1.628 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 0.157 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -1.801 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+# clk_core: mean arrival at the port registers 1.647 ns at the slow corner
+# reference u_pipe.u_coef_store.skid_head[77]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
+set_input_delay -clock clk_core -max 3.515 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay -clock clk_core -min 1.564 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 0.221 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -1.730 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.793 ns at the slow corner
-# reference u_cdc.access_wdata[9]$_DFF_P_/CLK, early 0.755 ns, late 0.834 ns
-set_input_delay -clock pclk -max 5.834 [get_ports {scan_in[0]}]
-set_input_delay -clock pclk -min 0.754 [get_ports {scan_in[0]}]
-set_output_delay -clock pclk -max 4.246 [get_ports {scan_out[0]}]
-set_output_delay -clock pclk -min -0.834 [get_ports {scan_out[0]}]
+# pclk: mean arrival at the port registers 0.810 ns at the slow corner
+# reference u_cdc.access_wdata[2]$_DFF_P_/CLK, early 0.769 ns, late 0.850 ns
+set_input_delay -clock pclk -max 5.851 [get_ports {scan_in[0]}]
+set_input_delay -clock pclk -min 0.769 [get_ports {scan_in[0]}]
+set_output_delay -clock pclk -max 4.231 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -min -0.851 [get_ports {scan_out[0]}]

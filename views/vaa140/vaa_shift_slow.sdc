@@ -52,16 +52,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # Port budgets
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
-# clk_core: mean arrival at the port registers 1.715 ns at the slow corner
-# reference u_pipe.u_rotator.product_i[6]$_DFF_P_/CLK, early 1.629 ns, late 1.800 ns
-set_input_delay -clock clk_core -max 11.801 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 1.628 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 8.372 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -1.801 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+# clk_core: mean arrival at the port registers 1.647 ns at the slow corner
+# reference u_pipe.u_coef_store.skid_head[77]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
+set_input_delay -clock clk_core -max 11.730 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay -clock clk_core -min 1.564 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 8.436 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -1.730 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.793 ns at the slow corner
-# reference u_cdc.access_wdata[9]$_DFF_P_/CLK, early 0.755 ns, late 0.834 ns
-set_input_delay -clock pclk -max 10.834 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_input_delay -clock pclk -min 0.754 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_output_delay -clock pclk -max 9.246 [get_ports {prdata[*] pready pslverr scan_out[0]}]
-set_output_delay -clock pclk -min -0.834 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+# pclk: mean arrival at the port registers 0.810 ns at the slow corner
+# reference u_cdc.access_wdata[2]$_DFF_P_/CLK, early 0.769 ns, late 0.850 ns
+set_input_delay -clock pclk -max 10.851 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+set_input_delay -clock pclk -min 0.769 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+set_output_delay -clock pclk -max 9.231 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+set_output_delay -clock pclk -min -0.851 [get_ports {prdata[*] pready pslverr scan_out[0]}]
