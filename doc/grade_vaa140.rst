@@ -97,9 +97,9 @@ transitions to 7% of the period, 0.07 x 7.14 = 0.50 ns. In the kit's slow Libert
 6.2 ns per pF. At 0.5 ns it therefore drives 64.8 + (0.5 - 0.418) / 6.2 = 78 fF. Three
 loads of about 2.6 fF leave 70 fF for the wire, and at 0.16 fF per um that is 440 um.
 
-We round down to 400 um (64 fF). The extraction does not see the fill, which adds 6% to
-the wire capacitance on average and more on long nets across open areas, and the tenth
-that the rounding keeps in hand covers that. The 1.4 mm staging write data route now gets
+We round down to 400 um (64 fF). The extraction does not see the fill, which adds 9% to
+the wire capacitance over the block and more on long nets across open areas (ECO margin
+below), and the tenth that the rounding keeps in hand covers most of that. The 1.4 mm staging write data route now gets
 at least three repeaters instead of two. The wire's own delay over 400 um (176 ohm, 64 fF)
 is about 6 ps, so both bounds still come from the drivers.
 
@@ -150,27 +150,96 @@ is captured on the early register clock (0.95 (``D + d``)), so it gains
 0.95 ``d`` - 0.10 ``D``. The bank's input paths (its input registers to the macro) and
 the read registers' hold see the opposite pair of arrivals and lose 1.05 ``d`` + 0.10 ``D``.
 
-``D`` counts against us on both sides, so the split must be as low as possible.
-``flow/cts.tcl`` moves each bank's clock pin onto the lowest net of the tree that arrives
-at least ``d`` early and removes the buffers that drove only the macro, which leaves the
-macro's own wire as ``D``, a few ps. With ``d`` = 0.6 ns (``flow/levels/vaa140.tcl``)
-the read gains 0.95 x 0.6 = 0.57 ns and should stand at about +0.21 ns. The other side
-loses 0.63 ns. In release 1.1 the worst bank input setup is +5.77 ns (``A_MEN``, slow),
-which leaves about 5.77 - 1.33 - 0.63 = 3.8 ns, and the worst read-register hold from
-``A_DOUT`` is +2.20 ns at the fast corner, which leaves 1.57 ns.
+``D`` counts against us on both sides, so the split is made low in the tree.
+``flow/cts.tcl`` takes each listed macro off the branch that the tree builder gave it and
+feeds it from a ``sg13g2_buf_16`` of its own, placed at the driver of the lowest tree
+net that still gives the offset. The macro's long wire then loads only that buffer, and
+the other sinks keep their arrivals. Hanging the pin straight on the tree net would make
+``D`` the wire alone, but on a trunk net that wire made every register below it later
+(the grade's layout record in ``runs/``, 016). With the buffer ``D`` is 0.3 to 0.45 ns,
+which costs 0.03 to 0.05 ns of the gain. The stage tries one tree net after another and
+stops at the first that gives the offset with the macro's own wire and load, so the
+built offset lies up to one tree stage (about 0.2 ns) over the designed one.
 
-The staging and matrix SRAMs keep the common tree. The staging read stands at +2.197 ns
-in release 1.1 and about +0.87 ns at 7.14 ns, so it needs no offset, and an early clock
-would only take time from its inputs. Its tight side is the write data from the east
-banks' read registers 1.4 mm away (+1.512 ns, about +0.18 ns at 7.14 ns), which a macro
-clock cannot help. The matrix SRAMs' read (+1.591 ns, about +0.26 ns at 7.14 ns) needs
-no offset either.
+The offsets are in ``flow/levels/vaa140.tcl``, by instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read at 7.14 ns, no offset
+     - inputs' setup at 7.14 ns
+     - designed offset
+   * - cube banks (``g_bank[*]``)
+     - -0.355 ns
+     - +4.4 ns or more
+     - 0.6 ns
+   * - matrix SRAMs (``u_pipe.u_coef_store``)
+     - +0.255 ns
+     - +3.3 ns
+     - 0.4 ns
+   * - staging SRAM
+     - +0.71 ns
+     - +4.6 ns
+     - none
+
+With ``d`` = 0.6 ns the bank read gains about 0.95 x 0.6 - 0.10 x 0.4 = 0.53 ns and
+should stand near +0.18 ns, and the other side loses about 0.67 ns. The matrix SRAMs
+need no offset to pass, but their read stood at the fill margin, and 0.4 ns costs their
+inputs little. The staging SRAM keeps the common tree. Its read has room, and its tight
+side is the write data from the gather 1.4 mm away, which ends at a register beside the
+SRAM and which a macro clock cannot help.
+
+The clock-tree check (``checks/clock_tree_check.tcl``) measures each offset on the
+routed tree, as the clock arrival at the macro against the mean arrival at its read
+registers, and accepts the designed value up to 0.5 ns more: two tree stages and the
+routed wires. The inputs and the read registers' hold each keep over 2.5 ns at 7.14 ns
+with no offset, so the bound only catches a tree that went wrong.
 
 Measured offsets
 ~~~~~~~~~~~~~~~~
 
-The offset of each macro as built, with each bank's input setup and read-register hold
-at both corners, is given from the grade's layout record in ``runs/``.
+On the grade's layout (run 016, layout B) the tree stage built 0.611 to 0.774 ns for the
+banks and 0.505 to 0.514 ns for the matrix SRAMs. On the routed tree the check measures
+0.745 to 1.058 ns and 0.486 ns. Each bank at the sign-off, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - offset, routed
+     - read setup, slow
+     - input setup, slow / fast
+     - input hold, slow / fast
+     - read hold, slow / fast
+   * - ``g_bank[0]``
+     - 1.058
+     - +0.580
+     - +4.143 / +5.690
+     - +0.851 / +0.440
+     - +5.103 / +1.710
+   * - ``g_bank[1]``
+     - 0.812
+     - +0.267
+     - +4.433 / +5.889
+     - +0.674 / +0.318
+     - +5.369 / +1.864
+   * - ``g_bank[2]``
+     - 0.745
+     - +0.380
+     - +3.888 / +5.731
+     - +0.479 / +0.208
+     - +5.480 / +1.955
+   * - ``g_bank[3]``
+     - 0.747
+     - +0.389
+     - +4.031 / +5.780
+     - +0.528 / +0.227
+     - +5.472 / +1.953
+
+``flow/macro_clock_table.py`` writes this table from a sign-off run. The read gained
+0.53 to 0.99 ns against release 1.1 less the 1.329 ns of the period, and the inputs'
+setup lost about as much.
 
 ECO margin
 ----------
@@ -178,9 +247,18 @@ ECO margin
 The ECO stage keeps 0.25 ns of setup margin for the metal fill's capacitance, which the
 extraction does not see (Floorplan and power plan, Fill and density). That capacitance
 belongs to the wires and the fill rules and not to the clock, so the margin stays
-0.25 ns. At 7.14 ns it is 3.5% of the period instead of 2.9%. Every group that stands
-below +0.25 + 1.329 = +1.58 ns in release 1.1 comes under it, so the grade's ECO stage
-will repair setup, which the release's worst slack (+0.97 ns) never asked of it.
+0.25 ns, which at 7.14 ns is 3.5% of the period instead of 2.9%.
+
+We no longer rely on the estimate alone. ``make fill-timing`` adds the fill of the filled
+GDS to a copy of the DEF as grounded wiring, extracts it as the flow does and times the
+block with and without it, and ``check-fill-timing`` fails on any negative slack with
+the fill. Grounded fill is pessimistic, because the real fill floats. The fill adds 9.0%
+to the wire capacitance at both grades. On the first grade layout the staging write data
+fell by 0.158 ns, to -0.002 ns, and on ``vaa`` the worst slack falls by 0.069 ns. The
+grade therefore lets its timing repair spend more area for each percent of the period
+(``repair_area_per_period`` in ``flow/levels/vaa140.tcl``), which took the staging write
+data to +0.656 ns at the sign-off. On the grade's layout the worst slack with the fill is
++0.265 ns (run 016).
 
 Synchronizers
 -------------
@@ -383,3 +461,10 @@ misses too, so no clock offset can lend it time. If it still misses after the EC
 the last resort is carry-save accumulation with the final add moved into the rounding
 stage. That change would go into the RTL that both grades share, so the bench and
 equivalence must pass on both levels and ``vaa`` must be signed off again.
+
+Synthesis for 7.14 ns did what was hoped. It built the lanes' accumulators and the
+complex products for speed, where for 8.51 ns it had built the accumulators as a ripple
+of ``a21o`` cells (6.4 ns in release 1.1), and on the first placement every known miss
+but the bank read was within 0.11 ns of zero. On the grade's layout the accumulate stands
+at +0.728 ns, the lanes' multiply at +0.693 ns and the rotator at +0.630 ns, so the RTL
+stays as it is (run 016).

@@ -1,23 +1,25 @@
-run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_um2
-001-place-four-lanes,uncommitted,placement,0.85,0.0,,,,1365344
-002-bank-channel-congestion first pass settings,uncommitted,global route,0.90,0.0,0.10,443,,1403051
-002-bank-channel-congestion margin closed,uncommitted,global route,0.97,0.0,0.10,306,,1404076
-002-bank-channel-congestion 100 um channels,uncommitted,global route,0.83,0.0,0.10,2,,1403265
-003-routed-block,uncommitted,routed and extracted,0.87,0.0,0.07,1,0,1403265
-003-routed-block sign-off slack and electrical,uncommitted,sign-off quick,0.274,0.0,0.061,1,0,1403265
-004-output-stage-rebuild,uncommitted,routed and extracted,0.61,0.0,0.07,0,0,1401541
-004-output-stage-rebuild sign-off slack and electrical,uncommitted,sign-off quick,0.612,0.0,0.054,0,0,1401541
-005-signoff-first-layout,uncommitted,sign-off whole,0.274,0.0,0.061,1,0,1403265
-006-macro-gap,uncommitted,routed and extracted,0.95,0.0,0.06,0,0,1403290
-007-signoff-final-layout,uncommitted,sign-off whole,0.339,0.0,0.064,0,0,1403290
-009-signoff-release,b183352,signed off (make signoff from a clean clone),0.339,0.0,0.064,0,0,1403290
-010-correlation run A,f6d7429,routed with ECO and extracted,0.52,0.0,0.13,,0,1433808
-010-correlation run A sign-off slack and electrical,f6d7429,sign-off quick,0.525,0.0,0.092,,0,1433808
-010-correlation run B,aace137,routed with ECO and extracted,0.97,0.0,0.12,0,0,1442596
-010-correlation run B sign-off slack and electrical,aace137,sign-off quick,0.971,0.0,0.119,0,0,1442596
-011-supply-pins run C,b69ebe9,routed with ECO and extracted,0.98,0.0,0.12,0,0,1441347
-011-supply-pins run C sign-off layout and timing,b69ebe9,sign-off quick,0.974,0.0,0.119,0,0,1441347
-012-fill-and-density,4bb2550,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
-013-release,26bf4b1,release 1.0 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
-014-top-metal-density-supply-models,4bec9be,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
-015-release-1.1,ab31d90,release 1.1 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
+run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_um2
+001-place-four-lanes,vaa,uncommitted,placement,0.85,0.0,,,,1365344
+002-bank-channel-congestion first pass settings,vaa,uncommitted,global route,0.90,0.0,0.10,443,,1403051
+002-bank-channel-congestion margin closed,vaa,uncommitted,global route,0.97,0.0,0.10,306,,1404076
+002-bank-channel-congestion 100 um channels,vaa,uncommitted,global route,0.83,0.0,0.10,2,,1403265
+003-routed-block,vaa,uncommitted,routed and extracted,0.87,0.0,0.07,1,0,1403265
+003-routed-block sign-off slack and electrical,vaa,uncommitted,sign-off quick,0.274,0.0,0.061,1,0,1403265
+004-output-stage-rebuild,vaa,uncommitted,routed and extracted,0.61,0.0,0.07,0,0,1401541
+004-output-stage-rebuild sign-off slack and electrical,vaa,uncommitted,sign-off quick,0.612,0.0,0.054,0,0,1401541
+005-signoff-first-layout,vaa,uncommitted,sign-off whole,0.274,0.0,0.061,1,0,1403265
+006-macro-gap,vaa,uncommitted,routed and extracted,0.95,0.0,0.06,0,0,1403290
+007-signoff-final-layout,vaa,uncommitted,sign-off whole,0.339,0.0,0.064,0,0,1403290
+009-signoff-release,vaa,b183352,signed off (make signoff from a clean clone),0.339,0.0,0.064,0,0,1403290
+010-correlation run A,vaa,f6d7429,routed with ECO and extracted,0.52,0.0,0.13,,0,1433808
+010-correlation run A sign-off slack and electrical,vaa,f6d7429,sign-off quick,0.525,0.0,0.092,,0,1433808
+010-correlation run B,vaa,aace137,routed with ECO and extracted,0.97,0.0,0.12,0,0,1442596
+010-correlation run B sign-off slack and electrical,vaa,aace137,sign-off quick,0.971,0.0,0.119,0,0,1442596
+011-supply-pins run C,vaa,b69ebe9,routed with ECO and extracted,0.98,0.0,0.12,0,0,1441347
+011-supply-pins run C sign-off layout and timing,vaa,b69ebe9,sign-off quick,0.974,0.0,0.119,0,0,1441347
+012-fill-and-density,vaa,4bb2550,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
+013-release,vaa,26bf4b1,release 1.0 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
+014-top-metal-density-supply-models,vaa,4bec9be,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
+015-release-1.1,vaa,ab31d90,release 1.1 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
+016-vaa140-closure layout A,vaa140,a1ecd5d,sign-off slack (fill: -0.002 at the flow),0.197,0.0,0.135,,0,1466048
+016-vaa140-closure layout B,vaa140,9460742,sign-off slack (fill: +0.265 at the flow),0.267,0.0,0.074,,0,1462251
