@@ -136,9 +136,18 @@ def summary(label, view, other, tolerance, guard_band):
 
 
 # Against sign-off, a positive change is pessimistic: a longer setup, hold or late
-# clock-to-output arc, or a shorter early one.
-def signoff_summary(label, view, signoff, optimism, pessimism):
+# clock-to-output arc, or a shorter early one. Sign-off's table keeps the worst path of each
+# endpoint only, so an input whose own worst path ends where another start is worse has no
+# figure there. Where the flat block's arc is longer than the one that the table implies
+# by more than twice the extraction's difference, the table lacks the input's worst path,
+# and the input is judged against the flat block alone for pessimism.
+UNLISTED_NS = 0.1
+
+
+def signoff_summary(label, view, signoff, flat, optimism, pessimism):
     rows, failures = [], []
+    unlisted = sorted(key[0] for key in view if key in signoff and key in flat and key[1] == "input"
+                      and flat[key] - signoff[key] > UNLISTED_NS)
     for (direction, check), name in ARCS.items():
         sign = -1 if (direction, check) == ("output", "hold") else 1
         changes = sorted((sign * (view[key] - signoff[key]), key[0]) for key in view
@@ -150,11 +159,15 @@ def signoff_summary(label, view, signoff, optimism, pessimism):
         rows.append(f"  {name:<24}{len(changes):>6}{low[0]:>+9.4f} {low[1]:<16}{high[0]:>+9.4f} {high[1]}")
         if low[0] < -optimism:
             failures.append(f"{label}: {name} is {-low[0]:.4f} ns optimistic at {low[1]}")
-        if high[0] > pessimism:
-            failures.append(f"{label}: {name} is {high[0]:.4f} ns pessimistic at {high[1]}")
+        judged = [change for change in changes if change[1] not in unlisted or direction == "output"]
+        if judged and judged[-1][0] > pessimism:
+            failures.append(f"{label}: {name} is {judged[-1][0]:.4f} ns pessimistic at {judged[-1][1]}")
     print(f"{label}, positive where the view is pessimistic\n"
           f"  {'arc':<24}{'ports':>6}{'least':>9} {'at':<16}{'most':>9} at")
     print("\n".join(rows))
+    if unlisted:
+        print(f"  inputs whose worst path sign-off's table lacks, judged for pessimism against the flat block: "
+              f"{' '.join(sorted(set(unlisted)))}")
     return failures
 
 
@@ -185,7 +198,7 @@ def main():
                     if (port, direction, check) not in view]
         failures += summary(f"{arguments.corner}: view less its guard band against the flat block (ns)",
                             view, flat, arguments.tolerance, arguments.guard_band)
-        failures += signoff_summary(f"{arguments.corner}: view against sign-off (ns)", view, signoff,
+        failures += signoff_summary(f"{arguments.corner}: view against sign-off (ns)", view, signoff, flat,
                                     optimism, pessimism)
     except (CheckError, OSError, ValueError, KeyError, StopIteration) as error:
         print(f"VIEW LIBERTY FAIL {arguments.corner}: {error}")

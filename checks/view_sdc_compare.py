@@ -17,8 +17,12 @@ REPORT_NS = 0.0005
 OUTPUT_CREDIT_NS = 0.2
 
 
+# Differences of two slacks printed to 0.1 ps are compared with room for the float's last digit
+ROUNDING_NS = 1e-9
+
+
 def verdict(change, low):
-    if change > REPORT_NS or change < low:
+    if change > REPORT_NS + ROUNDING_NS or change < low - ROUNDING_NS:
         return "FAIL"
     return "same" if change >= -SAME_NS else "lower"
 

@@ -64,15 +64,14 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call hand_off_r
 # Each corner's view is written from the functional hand-off SDC of that corner without its
 # driving cells, which would count into every arc of the model. The tool leaves the derates
 # out of the clock-to-output arcs and the clock tree paths, and model_derates.py puts them in.
-# It also adds the guard band to every setup and hold arc, which covers the difference
-# between the flow's extraction and the sign-off's.
-MODEL_GUARD_BAND := 0.05
+# It also adds the level's guard band (MODEL_GUARD_BAND) to every setup and hold arc, which
+# covers the difference between the flow's extraction and the sign-off's.
 
 $(VIEW_DIR)/lib_slow.sdc $(VIEW_DIR)/lib_fast.sdc: $(VIEW_DIR)/lib_%.sdc: $(VIEW_DIR)/vaa_func_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEW_DIR)/vaa_top_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(VIEW_DIR)/lib_%.sdc flow/timing_view.tcl \
-    flow/model_derates.py
+    flow/model_derates.py flow/levels/$(LEVEL).mk
 	FLOW_BUILD=$(FLOW_DIR) VIEW_SDC=$(VIEW_DIR)/lib_$*.sdc VIEW_CORNER=$* VIEW_OUTPUT=$@.raw \
 	    $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(VIEW_DIR)/lib_$*.log
 	$(PYTHON_EXE) flow/model_derates.py $(VIEW_DIR)/lib_$*.sdc $@.raw $@.derated $(MODEL_GUARD_BAND) | tee -a $(VIEW_DIR)/lib_$*.log

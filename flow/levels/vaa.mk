@@ -6,3 +6,5 @@ LEVEL_SETTINGS := flow/levels/vaa.tcl
 VIEW_TEXT_DIR := views
 CORE_PERIOD_NS := 8.51
 FLOW_THREADS := 8
+# The flow's extraction puts a few input setup paths up to 39 ps ahead of the sign-off's
+MODEL_GUARD_BAND := 0.05

@@ -6,3 +6,5 @@ LEVEL_SETTINGS := flow/levels/vaa140.tcl
 VIEW_TEXT_DIR := views/vaa140
 CORE_PERIOD_NS := 7.14
 FLOW_THREADS := 8
+# The flow's extraction puts a few input setup paths up to 51 ps ahead of the sign-off's
+MODEL_GUARD_BAND := 0.06
