@@ -178,13 +178,14 @@ cases came from a later reading of the plan (S1 to S3). The plan of the
        misses by about 0.12 ns, and the bank inputs' setup and the read
        registers' hold lose 1.05 x 0.35 + 0.10 = 0.47 ns.
      - serious
-     - The offset is sized from derated arrivals. Each bank's clock pin
-       hangs on the lowest tree net that arrives 0.6 ns early, so the
-       macro's own delay is its wire alone, and the read gains about
-       0.57 ns (The 140 MHz grade, Bank clock offset).
+     - The offset is sized from derated arrivals, per macro. Each bank is
+       fed by a buffer of its own from the lowest tree net that gives
+       0.6 ns, so the macro's own branch is one buffer and its wire, and
+       the read gains about 0.53 ns (The 140 MHz grade, Bank clock
+       offset).
      - bank read and bank input paths at the slow corner and the read
-       registers' hold at both corners, per macro, in the grade's layout
-       record in runs/, before and after the tree
+       registers' hold at both corners, per macro, before and after the
+       tree (run 016); the clock-tree check measures each offset
    * - G2
      - Every full-cycle path loses 1.329 ns at 7.14 ns. The lane
        accumulate groups (+1.070 to +1.144 ns in run 015) come to -0.26
@@ -197,8 +198,10 @@ cases came from a later reading of the plan (S1 to S3). The plan of the
        fix in order: synthesis at 7.14 ns, placement, the ECO stage, and
        only as a last resort carry-save accumulation with the final add in
        the rounding stage, in the shared RTL with ``vaa`` signed off again.
-     - the grade's first placed timing by unit in runs/; the bench and
-       equivalence on both levels after any RTL change
+     - the grade's first placed timing by unit (run 016), where synthesis
+       at 7.14 ns left every group but the bank read within 0.11 ns of
+       zero, and the routed sign-off, where all are positive; no RTL
+       change was needed
    * - G3
      - Power, drop and strap currents rise by 140 / 117.5 = 1.19 on the
        same workload and were not among the figures derived again. At the
@@ -210,4 +213,4 @@ cases came from a later reading of the plan (S1 to S3). The plan of the
        grade, Power, drop and strap currents), and the measured ones come
        from the grade's sign-off.
      - the grade's sign-off power and IR at the slow corner and its supply
-       check
+       check (run 017)
