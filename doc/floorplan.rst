@@ -388,16 +388,17 @@ The filled figures are from run ``014``, and the unfilled ones from the layout o
 its global figures agree with the kit's own within 0.01 points.
 
 Sign-off times the routed database, so its timing never sees the capacitance that the
-fill adds to signal wires. The kit's OpenRCX pattern table gives the size of the effect.
-A Metal2 wire over Metal1 with no neighbour has 0.059 fF/um, and with fill 0.6 um away on
-both sides it has 0.074 fF/um (+25%). The worst case on Metal2, Metal3 and Metal5 is
-+0.028 to +0.031 fF/um, and on Metal4 at 1 um it is +0.014 fF/um. Fill directly above a
-wire adds up to 0.029 fF/um. Added net by net wherever fill lies beside, above or below a
-wire, with the fill taken as grounded, this raises the wire capacitance by 6.0% over the
-block and by 2.9% for the median net, and by 10% to 30% on nets of 1.3 to 1.8 mm that
-cross open areas. On the layout of run 009, whose worst path had such wires, the worst
-setup slack fell by 0.23 ns. The ECO stage therefore keeps a setup margin of 0.25 ns, and
-the routed block's worst setup slack (+0.97 ns) is well above it.
+fill adds to signal wires. ``make fill-timing`` measures it. It adds the metal fill of the
+filled GDS to a copy of the DEF as VSS wiring, extracts that copy with the flow's rule
+file and corner scaling, and times the final database with and without it, and
+``make check-fill-timing`` fails on any negative slack with the fill. The fill is taken as
+grounded while the real fill floats, so the figures are an upper bound. It raises the
+wire capacitance by 9.0% over the block, by 4.5% for the median net and by 24% or more
+for one net in twenty. On this layout the worst setup slack at the slow corner falls by
+0.069 ns, from +0.979 ns to +0.910 ns, and hold at the fast corner moves by 2 ps. The
+ECO stage keeps a setup margin of 0.25 ns for the fill. These figures replace an earlier
+estimate from the extraction rule file's pattern tables (+6%, 0.23 ns on the worst path
+of run 009). The 140 MHz grade's figures are in its own document.
 
 Power grid
 ----------

@@ -13,6 +13,9 @@ It is one flat hard macro on IHP SG13G2 with seven SRAMs, clocked at
 117.5 MHz, with an APB control port on its own 50 MHz clock. The ports and
 registers are specified in :doc:`interface`, the floorplan and power grid
 in :doc:`floorplan`, and the units' internals in :doc:`microarchitecture`.
+The same block is also built as a 140 MHz grade, ``vaa140``, whose figures
+that follow from the period are in :doc:`grade_vaa140`. Everything else in
+this specification holds for both.
 
 Data flow
 ---------
