@@ -112,23 +112,23 @@ reason = "registers are 32-bit words, so APB's byte offset within a word is igno
 # Faults of the block, each caught by the testbench or by one of our own checks
 [[fault]]
 patch = "tests/faults/coef_write_while_running.patch"
-fails = "bench:run/test=coef,seed=1"
+fails = "bench:run/test=coef,seed=1,period_ns=7.14"
 
 [[fault]]
 patch = "tests/faults/overrun_stamp_at_acceptance.patch"
-fails = "bench:run/test=overrun,seed=1"
+fails = "bench:run/test=overrun,seed=1,period_ns=7.14"
 
 [[fault]]
 patch = "tests/faults/single_stage_reset_sync.patch"
-fails = "bench:run/test=core_reset,seed=1"
+fails = "bench:run/test=core_reset,seed=1,period_ns=7.14"
 
 [[fault]]
 patch = "tests/faults/ready_without_port_reset.patch"
-fails = "bench:run/test=core_reset,seed=1"
+fails = "bench:run/test=core_reset,seed=1,period_ns=7.14"
 
 [[fault]]
 patch = "tests/faults/presented_slot_without_taken.patch"
-fails = "bench:run/test=backpressure,seed=1"
+fails = "bench:run/test=backpressure,seed=1,period_ns=7.14"
 
 [[fault]]
 name = "tlast_without_reset"
