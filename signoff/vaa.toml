@@ -186,6 +186,7 @@ release = true
 name = "scan_flop_dropped"
 patch = "tests/faults/scan_flop_dropped.patch"
 build = "make place"
+needs = ["build/flow/placed.v", "build/flow/placed.def"]
 command = "make check-scan"
 says = "forks or stops"
 

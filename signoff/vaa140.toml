@@ -187,6 +187,7 @@ release = true
 name = "scan_flop_dropped"
 patch = "tests/faults/scan_flop_dropped.patch"
 build = "make LEVEL=vaa140 place"
+needs = ["build/vaa140/flow/placed.v", "build/vaa140/flow/placed.def"]
 command = "make LEVEL=vaa140 check-scan"
 says = "forks or stops"
 
