@@ -23,3 +23,5 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 015-release-1.1,vaa,ab31d90,release 1.1 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
 016-vaa140-closure layout A,vaa140,a1ecd5d,sign-off slack (fill: -0.002 at the flow),0.197,0.0,0.135,,0,1466048
 016-vaa140-closure layout B,vaa140,9460742,sign-off slack (fill: +0.265 at the flow),0.267,0.0,0.074,,0,1462251
+017-record-both-grades,vaa,0104686,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
+017-record-both-grades,vaa140,0104686,"sign-off, faults mended in 30972d8 and 6dfe9e5 (make signoff --record from a clean clone)",0.267,0.0,0.074,0,0,1462251

@@ -14,3 +14,18 @@ vaa,setup_slack_ns,0.974384
 vaa,synth_cells,35626
 vaa,timed_endpoints,19213
 vaa,wire_length_um,2.59348e+06
+vaa140,bench_drained_per_half,24
+vaa140,bench_snapshot_interval_cycles,64
+vaa140,cell_area_um2,710374
+vaa140,core_area_um2,2.46766e+06
+vaa140,die_area_um2,2.49519e+06
+vaa140,excepted_endpoints,604
+vaa140,exceptions,12
+vaa140,hold_slack_ns,0.074067
+vaa140,max_delays_ns,10.71
+vaa140,period_ns,7.14
+vaa140,power_mw,19.1212
+vaa140,setup_slack_ns,0.266675
+vaa140,synth_cells,35896
+vaa140,timed_endpoints,19213
+vaa140,wire_length_um,2.62196e+06
