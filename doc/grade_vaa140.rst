@@ -349,9 +349,43 @@ worst grid segment, a Metal1 rail, goes from 9.5% to about 11.3% of its DC limit
 stays under a fifteenth of the block's 10.8 mV share at the slow corner. A chip strap fed
 from both ends drops about 2.0 mV instead of 1.7 mV, which counts in the chip's share.
 
-The measured figures come from the grade's sign-off (power and IR at the slow corner) and
-its supply check at the three corners, and are given from the grade's layout record in
-``runs/``.
+The grade's sign-off and supply runs measured these figures on its layout (run 017):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - power
+     - current per rail
+     - VDD drop
+     - VSS drop
+     - worst chip strap
+   * - slow, 1.08 V, 125 C
+     - 19.12 mW
+     - 17.7 mA
+     - 1.440 mV (0.133%)
+     - 0.813 mV (0.075%)
+     - 3.97 mA
+   * - typical, 1.2 V, 25 C
+     - 22.99 mW
+     - 19.2 mA
+     - 1.530 mV (0.127%)
+     - 0.882 mV (0.074%)
+     - 4.30 mA
+   * - fast, 1.32 V, -40 C
+     - 28.34 mW
+     - 21.5 mA
+     - 1.620 mV (0.123%)
+     - 0.960 mV (0.073%)
+     - 4.77 mA
+
+Power came out 1.21 times the release's at the slow corner, close to the plan, and the
+worst grid segment at the fast corner is a Metal1 rail at 12.8% of its DC limit. The drop
+is twice the plan. Each early-clocked SRAM is fed by a ``sg13g2_buf_16`` of its own,
+placed beside the tree's buffer at its split, and two such pairs draw the largest local
+currents of the block: the worst VDD drop lies at bank 1's pair and the worst grid vias at
+the pair that feeds banks 0 and 1. The drop is still an eighth of the block's 1% share,
+so the buffers stay where they are.
 
 Known misses at 7.14 ns
 -----------------------

@@ -505,6 +505,40 @@ Inside the block four cube banks and both matrix SRAMs are clocked 0.5 to 1.1 ns
 their read registers by design (The 140 MHz grade, Bank clock offset). That is internal
 to the macro and in its models, and the chip need not balance it.
 
+On the workload at 140 MHz the grade draws more from the same supply pins (run 017):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - power
+     - current per rail
+     - VDD drop
+     - VSS drop
+     - worst chip strap
+   * - slow, 1.08 V, 125 C
+     - 19.12 mW
+     - 17.7 mA
+     - 1.440 mV, 0.133%
+     - 0.813 mV, 0.075%
+     - 3.97 mA (VDD, y = 458 um)
+   * - typical, 1.2 V, 25 C
+     - 22.99 mW
+     - 19.2 mA
+     - 1.530 mV, 0.127%
+     - 0.882 mV, 0.074%
+     - 4.30 mA (VDD, y = 458 um)
+   * - fast, 1.32 V, -40 C
+     - 28.34 mW
+     - 21.5 mA
+     - 1.620 mV, 0.123%
+     - 0.960 mV, 0.073%
+     - 4.77 mA (VDD, y = 858 um)
+
+One pin area carries at most 0.33 mA and one of the block's own TopMetal1 straps 0.93 mA,
+both at the fast corner. The chip's straps and its share of the drop must allow for these
+figures when it takes ``vaa140``.
+
 The two-flop synchronizers of ``clk_core`` have 1.37 ns less to resolve. With the
 assumed time constant of the grade's plan their MTBF falls from about 3e20 to 3e14
 years, still far beyond a product's life.
