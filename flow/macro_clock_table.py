@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Timing of each cube bank around its designed early clock, from a sign-off run.
+"""Each cube bank's read, input and read-register slacks at both corners, from a sign-off run
 
-Usage: macro_clock_table.py SIGNOFF_RUN [CTS_REPORT]
-
-Reads the endpoint slacks that the sign-off's timer writes for the func mode at the
-slow and fast corners, and prints for each bank the read path's setup, the setup and
-hold of the bank's own inputs, and the read registers' hold. With the clock-tree
-stage's macro report it also gives the offset that the tree built.
+macro_clock_table.py SIGNOFF_RUN [CTS_REPORT]
 """
 import collections
 import os
