@@ -199,14 +199,15 @@ with no offset, so the bound only catches a tree that went wrong.
 Measured offsets
 ~~~~~~~~~~~~~~~~
 
-On the grade's layout (run 016, layout B) the tree stage built 0.611 to 0.774 ns for the
-banks and 0.505 to 0.514 ns for the matrix SRAMs. On the routed tree the check measures
-0.745 to 1.058 ns and 0.486 ns. Each bank at the sign-off, in ns:
+On the grade's layout (run 016, layout B, rebuilt by run 017) the tree stage built 0.611
+to 0.774 ns for the banks and 0.505 to 0.514 ns for the matrix SRAMs. On the routed tree
+the clock-tree check measures 0.745 to 1.058 ns and 0.486 ns. Each SRAM at the sign-off,
+in ns, with release 1.1's figures (no offset, 8.51 ns) under each:
 
 .. list-table::
    :header-rows: 1
 
-   * - bank
+   * - SRAM
      - offset, routed
      - read setup, slow
      - input setup, slow / fast
@@ -214,32 +215,53 @@ banks and 0.505 to 0.514 ns for the matrix SRAMs. On the routed tree the check m
      - read hold, slow / fast
    * - ``g_bank[0]``
      - 1.058
-     - +0.580
+     - +0.580 (+1.056)
      - +4.143 / +5.690
      - +0.851 / +0.440
      - +5.103 / +1.710
    * - ``g_bank[1]``
      - 0.812
-     - +0.267
+     - +0.267 (+0.974)
      - +4.433 / +5.889
      - +0.674 / +0.318
      - +5.369 / +1.864
    * - ``g_bank[2]``
      - 0.745
-     - +0.380
+     - +0.380 (+1.058)
      - +3.888 / +5.731
      - +0.479 / +0.208
      - +5.480 / +1.955
    * - ``g_bank[3]``
      - 0.747
-     - +0.389
+     - +0.389 (+1.078)
      - +4.031 / +5.780
      - +0.528 / +0.227
      - +5.472 / +1.953
+   * - matrix ``g_sram[0]``
+     - 0.486
+     - +1.140 (+1.850)
+     - +4.522 / +5.981
+     - +0.339 / +0.091
+     - +4.603 / +1.657
+   * - matrix ``g_sram[1]``
+     - 0.486
+     - +0.707 (+1.591)
+     - +4.260 / +5.832
+     - +0.285 / +0.074
+     - +4.727 / +1.707
+   * - staging
+     - none
+     - +0.839 (+2.197)
+     - +5.136 / +6.160
+     - +0.308 / +0.100
+     - +4.959 / +1.792
 
-``flow/macro_clock_table.py`` writes this table from a sign-off run. The read gained
-0.53 to 0.99 ns against release 1.1 less the 1.329 ns of the period, and the inputs'
-setup lost about as much.
+``flow/macro_clock_table.py`` writes this table from a sign-off run. Against release 1.1
+less the 1.329 ns of the period, the banks' read gained 0.62 to 0.85 ns and the matrix
+reads 0.44 to 0.62 ns. The SRAMs' input hold at the fast corner ends near the repair's
+0.1 ns margin on every SRAM, early or not, because the hold repair runs after the tree
+and adds delay only where the margin is short. The matrix SRAM ``g_sram[1]`` holds the
+block's worst hold slack, +0.074 ns.
 
 ECO margin
 ----------

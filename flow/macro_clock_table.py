@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Each cube bank's read, input and read-register slacks at both corners, from a sign-off run
+"""Each SRAM's read, input and read-register slacks at both corners, from a sign-off run
 
 macro_clock_table.py SIGNOFF_RUN [CTS_REPORT]
 """
@@ -9,7 +9,8 @@ import re
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-BANK = re.compile(r"^(g_bank\[\d+\])\.u_bank\.")
+MACRO = re.compile(r"^(\S+\.u_sram\.u_macro)(/|\s|$)")
+EXPECTED = 7
 
 
 def slacks(path):
@@ -22,19 +23,15 @@ def slacks(path):
             if len(fields) < 7:
                 raise SystemExit(f"{path}: unparsed slack line: {line.strip()}")
             kind, slack, endpoint, startpoint = fields[1], float(fields[4]), fields[5], fields[6]
-            bank = BANK.match(endpoint) or BANK.match(startpoint)
-            if not bank:
-                continue
-            name = bank.group(1)
-            macro = f"{name}.u_bank.u_sram.u_macro"
-            if endpoint.startswith(macro + "/"):
-                key = "input setup" if kind == "max" else "input hold"
-            elif startpoint.startswith(macro + "/") and ".read_data[" in endpoint:
-                key = "read setup" if kind == "max" else "read hold"
+            into, out_of = MACRO.match(endpoint), MACRO.match(startpoint)
+            if into:
+                macro, key = into.group(1), "input setup" if kind == "max" else "input hold"
+            elif out_of and "/A_DOUT" in startpoint:
+                macro, key = out_of.group(1), "read setup" if kind == "max" else "read hold"
             else:
                 continue
-            if worst[(name, key)] is None or slack < worst[(name, key)]:
-                worst[(name, key)] = slack
+            if worst[(macro, key)] is None or slack < worst[(macro, key)]:
+                worst[(macro, key)] = slack
     return worst
 
 
@@ -42,10 +39,10 @@ def offsets(path):
     found = {}
     with open(path) as report:
         for line in report:
-            bank = BANK.match(line)
-            if bank:
+            macro = MACRO.match(line)
+            if macro:
                 fields = line.split()
-                found[bank.group(1)] = (float(fields[1]), float(fields[5]))
+                found[macro.group(1)] = (float(fields[1]), float(fields[5]))
     return found
 
 
@@ -62,18 +59,17 @@ def main():
     built = offsets(sys.argv[2]) if len(sys.argv) == 3 else {}
     columns = [("read setup", "slow"), ("input setup", "slow"), ("input setup", "fast"),
                ("input hold", "slow"), ("input hold", "fast"), ("read hold", "slow"), ("read hold", "fast")]
-    header = ["bank", "designed", "built"] + [f"{key} {corner}" for key, corner in columns]
-    print("\t".join(header))
-    banks = sorted({bank for table in tables.values() for bank, _ in table}, key=lambda b: int(b[7:-1]))
-    if len(banks) != 4:
-        raise SystemExit(f"expected 4 banks, found {banks}")
-    for bank in banks:
-        designed, offset = built.get(bank, (None, None))
-        row = [bank, "-" if designed is None else f"{designed:.3f}", "-" if offset is None else f"{offset:.3f}"]
+    print("\t".join(["macro", "designed", "built"] + [f"{key} {corner}" for key, corner in columns]))
+    macros = sorted({macro for table in tables.values() for macro, _ in table})
+    if len(macros) != EXPECTED:
+        raise SystemExit(f"expected {EXPECTED} SRAMs, found {macros}")
+    for macro in macros:
+        designed, offset = built.get(macro, (None, None))
+        row = [macro, "-" if designed is None else f"{designed:.3f}", "-" if offset is None else f"{offset:.3f}"]
         for key, corner in columns:
-            value = tables[corner][(bank, key)]
+            value = tables[corner][(macro, key)]
             if value is None:
-                raise SystemExit(f"{bank}: no {key} path at the {corner} corner")
+                raise SystemExit(f"{macro}: no {key} path at the {corner} corner")
             row.append(f"{value:+.3f}")
         print("\t".join(row))
 
