@@ -560,3 +560,10 @@ Known gaps
      - about 0.1 mV in the cuts, estimated
    * - the sign-off's DRC leaves markers inside the kit's SRAMs uncounted
      - a flat run of the kit's well and metal rules found none
+   * - ``vaa140``'s models at two inputs whose worst paths end at early
+       banks, where the sign-off's timing table lists another start
+     - up to 0.40 ns pessimistic at ``cw_valid`` and ``cw_addr[1]``,
+       against the sign-off; within 15 ps of the flat block
+   * - ``vaa140``'s late clock-to-output at ``scan_out[7]``
+     - 0.251 ns pessimistic against the sign-off, more than the common-path
+       credit explains; the rest was not broken down
