@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a second speed grade. ``vaa140`` is the same block with ``clk_core``
+at 140 MHz, built from the same RTL and scripts, and a drop-in replacement for ``vaa``:
+the same ports, pin file, outline, supply pins and abstract geometry, the same SRAMs,
+APB clock, scan shift and port budgets. ``vaa`` keeps the layout of releases 1.0 and
+1.1, byte for byte.
+
+Release 1.2 is commit ``3b85cf3``. It was signed off by ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of that commit, with an empty build folder
+and only the installed tools, which built and signed off both grades side by side. Both
+ended with SIGNOFF PASS, 32 checks passed and nothing open, twelve of twelve faults
+caught and every figure within the record, and every one of the project's own checks
+passed for both (run ``018``, ``runs/018-release-1.2.rst``). The figures that the release
+compares against were written by run ``017`` with ``--record``, from a clean clone of
+commit ``0104686``, and two configuration fixes of the grade's faults followed it
+(``runs/017-record-both-grades.rst``). ``vaa140`` meets 7.14 ns with +0.267 ns of setup
+and +0.074 ns of hold slack, draws 19.12 mW at the slow corner and drops 1.44 mV.
+
+* ``make signoff`` builds and signs off both grades side by side from a clean checkout,
+  each with its own build folder, sign-off configuration and own checks. What differs
+  between the grades stands in ``flow/levels/``: the build folder, the constraints, the
+  slew and wire plan, the SRAMs' designed early clock, the repair's area setting, the
+  models' guard band and the thread count.
+* The grade's constraints derive every figure from its period: crossing bounds of one
+  core period, the reset wire bound of half of it, scan ports at a quarter, setup
+  uncertainty of 3%, transitions of 7% and unbuffered wires of 400 um. The plan in
+  ``doc/grade_vaa140.rst`` derives them, and the clock tree's bars, the ECO margin, the
+  synchronizers' MTBF and power, drop and strap currents, again.
+* The four cube banks are clocked 0.6 ns or more before their read registers, and the
+  two matrix SRAMs 0.4 ns or more, each from a buffer of its own at a tree net found by
+  query. The clock-tree check states those offsets apart from skew.
+* Synthesis at 7.14 ns builds the lanes' accumulators and products for speed, so every
+  path group that release 1.1 left under +1.4 ns meets 7.14 ns without an RTL change.
+* ``make fill-timing`` measures the metal fill's effect on timing with the fill as
+  grounded wiring, and ``check-fill-timing`` holds every slack positive with it. It
+  replaces the earlier estimate, and on the first grade layout it found the staging
+  write data 2 ps short, which the released layout no longer is.
+* ``make check-drop-in`` holds the grade's abstract and pin file to ``vaa``'s. The
+  grade's views are in ``views/vaa140/``, held by ``[[rebuilt]]``, and the integration
+  notes say what the chip changes when it takes the grade.
+* CI runs the grade's bench, placement, equivalence, early sign-off and placement checks
+  besides ``vaa``'s, in about 12 minutes in all.
+
 Release 1.1
 -----------
 

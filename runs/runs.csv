@@ -25,3 +25,5 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 016-vaa140-closure layout B,vaa140,9460742,sign-off slack (fill: +0.265 at the flow),0.267,0.0,0.074,,0,1462251
 017-record-both-grades,vaa,0104686,signed off (make signoff --record from a clean clone),0.974,0.0,0.119,0,0,1441349
 017-record-both-grades,vaa140,0104686,"sign-off, faults mended in 30972d8 and 6dfe9e5 (make signoff --record from a clean clone)",0.267,0.0,0.074,0,0,1462251
+018-release-1.2,vaa,3b85cf3,release 1.2 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
+018-release-1.2,vaa140,3b85cf3,release 1.2 (make signoff --release from a clean clone),0.267,0.0,0.074,0,0,1462251
