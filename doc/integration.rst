@@ -565,5 +565,7 @@ Known gaps
      - up to 0.40 ns pessimistic at ``cw_valid`` and ``cw_addr[1]``,
        against the sign-off; within 15 ps of the flat block
    * - ``vaa140``'s late clock-to-output at ``scan_out[7]``
-     - 0.251 ns pessimistic against the sign-off, more than the common-path
-       credit explains; the rest was not broken down
+     - 0.251 ns pessimistic against the sign-off: 0.166 ns of common-path
+       credit that the hand-off SDC cannot carry, 0.070 ns between the
+       flow's timing and the sign-off's on that path, 0.010 ns of the model
+       against the flat block (run 018)
