@@ -17,10 +17,12 @@ SCAN_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 SCAN_SIM = timeout 900 poppy sim -nospecify -DFUNCTIONAL --threads $(CHECK_THREADS) $(SCAN_MODELS) \
     tests/scan/vaa_scan_tb.sv +incdir+$(CHECK_DIR)/scan --top vaa_scan_tb --seed 1
 
-# Four-state reset on the RTL
+# Four-state reset on the RTL, or on an ECO level's routed netlist with the kit's cell models
+XPROP_MODELS ?= tests/models/sg13g2_slgcp_1.v
 XPROP_RTL ?= $(sort $(wildcard rtl/*.sv))
+XPROP_PARAMETERS ?=
 XPROP_SIM = timeout 600 poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads $(CHECK_THREADS) --top vaa_xprop_tb --seed 1 \
-    -GCORE_PERIOD=$(CORE_PERIOD_NS)
+    -GCORE_PERIOD=$(CORE_PERIOD_NS) $(XPROP_PARAMETERS)
 
 .PHONY: check-scan check-xprop scan-chain-list selftest-scan selftest-xprop
 
@@ -39,7 +41,7 @@ check-scan: scan-chain-list
 
 check-xprop:
 	@mkdir -p $(CHECK_DIR)/xprop
-	printf '%s\n' $(CHECK_SRAM_MODELS) tests/models/sg13g2_slgcp_1.v $(XPROP_RTL) \
+	printf '%s\n' $(CHECK_SRAM_MODELS) $(XPROP_MODELS) $(XPROP_RTL) \
 	  tests/xprop/vaa_xprop_tb.sv > $(CHECK_DIR)/xprop/files.f
 	$(XPROP_SIM) -f $(CHECK_DIR)/xprop/files.f > $(CHECK_DIR)/xprop/xprop.log 2>&1; status=$$?; \
 	grep -e 'known' -e 'XPROP' -e 'rror' $(CHECK_DIR)/xprop/xprop.log; \
@@ -47,7 +49,7 @@ check-xprop:
 	  && ! grep -q 'XPROP FAIL' $(CHECK_DIR)/xprop/xprop.log
 
 # Self-tests: a netlist with two scan inputs swapped, and RTL with a beat counter left
-# without its reset
+# without its reset (the release RTL at every level)
 selftest-scan: scan-chain-list
 	@mkdir -p $(SELFTEST_DIR)
 	$(CHECK_PYTHON) checks/make_bad_inputs.py scan $(SCAN_NETLIST) $(SELFTEST_DIR)/placed_swapped.v
@@ -57,6 +59,6 @@ selftest-xprop:
 	@mkdir -p $(SELFTEST_DIR)
 	$(CHECK_PYTHON) checks/make_bad_inputs.py rtl rtl $(SELFTEST_DIR)/rtl
 	printf '%s\n' $(CHECK_SRAM_MODELS) tests/models/sg13g2_slgcp_1.v \
-	  $(patsubst rtl/%,$(SELFTEST_DIR)/rtl/%,$(XPROP_RTL)) tests/xprop/vaa_xprop_tb.sv \
+	  $(patsubst rtl/%,$(SELFTEST_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv))) tests/xprop/vaa_xprop_tb.sv \
 	  > $(SELFTEST_DIR)/xprop_files.f
 	$(call expect_failure,xprop,$(XPROP_SIM) -f $(SELFTEST_DIR)/xprop_files.f,XPROP FAIL snap_tvalid is unknown)

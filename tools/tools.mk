@@ -16,10 +16,13 @@ FLOW_THREADS ?= 8
 LAYOUT_SETTINGS := tools/layout_settings.tcl
 LAYOUT = FLOW_THREADS=$(FLOW_THREADS) FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS) FLOW_TOOL_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL, or of an ECO level's routed netlist with
+# its patched RTL
 # The reference is the RTL without scan_out, whose chains the RTL lacks, and the
 # checker wants its inputs in real folders one level below where it runs.
 EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
+EQUIVALENCE_STAGE ?= $(FLOW_DIR)/placed.odb
+EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/placed.v
 
 $(SYNTH_DIR)/reference.v: $(SYNTH_DIR)/vaa_top.v
 	gatesyn ref --top vaa_top --lib $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -28,11 +31,11 @@ $(SYNTH_DIR)/reference.v: $(SYNTH_DIR)/vaa_top.v
 	    --remove-port scan_out --findings $(SYNTH_DIR)/reference.findings --threads 8 \
 	    -o $@ $(RTL)
 
-$(EQUIVALENCE_DIR)/passed: $(FLOW_DIR)/placed.odb $(SYNTH_DIR)/reference.v tools/eqcheck/vaa.yaml
+$(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_STAGE) $(SYNTH_DIR)/reference.v tools/eqcheck/vaa.yaml
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIVALENCE_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
-	python3 tools/eqcheck/drop_scan_out.py $(FLOW_DIR)/placed.v $(EQUIVALENCE_DIR)/in/placed.v
+	python3 tools/eqcheck/drop_scan_out.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/placed.v
 	sed 's|@PLATFORM@|$(PLATFORM)|g' tools/eqcheck/vaa.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml
 	touch $@
