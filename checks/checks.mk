@@ -17,7 +17,8 @@ GRID_RUN ?= $(SIGNOFF_DIR)-fast
 GRID_CURRENTS ?= $(GRID_RUN)/ir/VDD.current.csv $(GRID_RUN)/ir/VSS.current.csv
 SUPPLY_RUNS ?= $(SIGNOFF_DIR) $(SIGNOFF_DIR)-typ $(SIGNOFF_DIR)-fast
 
-FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl rtl/vaa_top.sv \
+FLOORPLAN_RTL ?= rtl/vaa_top.sv
+FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl $(FLOORPLAN_RTL) \
     --settings $(wildcard flow/*.tcl) $(LEVEL_SETTINGS) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
 RESET_FANIN_CHECK = timeout 600 $(CHECK_PYTHON) checks/reset_fanin_check.py \
     --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
@@ -168,9 +169,10 @@ selftest-supply:
 	  --grid-run tests/cases/supply tests/cases/supply,FAIL  VDD drops 1.500%)
 
 # The placed layout has no tree yet, so its skew is far over the bar
+CLOCK_SELFTEST_LAYOUT ?= $(CHECK_LAYOUT)
 selftest-clock-tree:
 	@mkdir -p $(SELFTEST_DIR)/clock
-	$(call expect_failure,clock_tree,(cd $(SELFTEST_DIR)/clock && CLOCK_DEF=$(abspath $(CHECK_LAYOUT)) CLOCK_SPEF= \
+	$(call expect_failure,clock_tree,(cd $(SELFTEST_DIR)/clock && CLOCK_DEF=$(abspath $(CLOCK_SELFTEST_LAYOUT)) CLOCK_SPEF= \
 	  CLOCK_SETTINGS=$(abspath $(CLOCK_SETTINGS)) $(CLOCK_TREE_CHECK)),clock clk_core: FAIL)
 
 # The routed tree against settings that give the cube banks 1 ns more early clock than the
@@ -269,7 +271,8 @@ check-view-sdc:
 	@status=0; for mode in func shift; do \
 	  for corner in slow fast; do \
 	    for source in project hand-off; do \
-	      sdc=$$(test $$source = project && echo constraints/$(LEVEL)_$$mode.sdc || echo $(VIEW_TEXT_DIR)/vaa_$${mode}_$$corner.sdc); \
+	      project=$$(test $$mode = func && echo $(firstword $(FUNC_SDC)) || echo $(firstword $(SHIFT_SDC))); \
+	      sdc=$$(test $$source = project && echo $$project || echo $(VIEW_TEXT_DIR)/vaa_$${mode}_$$corner.sdc); \
 	      $(call VIEW_FLAT_SLACKS,$$sdc,$$corner,$(VIEW_CHECK_DIR)/sdc/$${source}_$${mode}_$$corner.tsv) \
 	        || { echo "check-view-sdc: timing $$sdc at $$corner failed"; status=1; }; \
 	    done; \

@@ -4,6 +4,8 @@
 module vaa_xprop_tb;
 
   parameter realtime CORE_PERIOD = 8.51;
+  // In a netlist scan_out is the last flop of its chain, which no reset clears
+  parameter bit CHECK_SCAN_OUT = 1'b1;
   localparam realtime APB_PERIOD = 20.0;
   localparam int RESET_EDGES = 8;
   localparam int CHECK_CYCLES = 200;
@@ -111,7 +113,8 @@ module vaa_xprop_tb;
       expect_known("det_ready", det_ready, $sformatf("%0d core cycles after the end of reset", cycle));
       expect_known("snap_tvalid", snap_tvalid, $sformatf("%0d core cycles after the end of reset", cycle));
       expect_known("snap_tlast", snap_tlast, $sformatf("%0d core cycles after the end of reset", cycle));
-      expect_known("scan_out", scan_out, $sformatf("%0d core cycles after the end of reset", cycle));
+      if (CHECK_SCAN_OUT)
+        expect_known("scan_out", scan_out, $sformatf("%0d core cycles after the end of reset", cycle));
 
       // One detection, so that the gather reads banks whose contents are unknown
       if (cycle == 1) begin
@@ -178,7 +181,9 @@ module vaa_xprop_tb;
     end
     foreach (watched[index]) begin
       name = watched[index];
-      if (!checked.exists(name)) begin
+      if (name == "scan_out" && !CHECK_SCAN_OUT) begin
+        $display("scan_out not checked, since it ends a scan chain in the netlist");
+      end else if (!checked.exists(name)) begin
         $display("XPROP FAIL %s was never checked", name);
         faults++;
       end else if (unknown.exists(name)) begin
