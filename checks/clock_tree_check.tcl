@@ -35,9 +35,12 @@ set skew_share 0.05
 # by up to 0.5 ns more. The offset is a minimum, because the read path out of the macro is
 # planned on it. The tree stage feeds the macro from the lowest tree net that arrives early
 # enough, so up to two tree stages (about 0.2 ns each) can come on top, and the routed
-# wires move it by a few tenths more. Every path into the macro loses what the offset gains
-# and the read registers' hold as much, and both keep over 2.5 ns at 7.14 ns with no
-# offset, so 0.5 ns more is only a bound on a tree that went wrong.
+# wires move it by a few tenths more. What the offset gains beyond its design comes off the
+# setup of the macro's inputs and the hold of its read registers, about 1.05 times over. At
+# the sign-off of vaa140 in release 1.2 the least of these were +3.888 ns (input setup,
+# slow) and +1.657 ns (read hold, fast), so 0.5 ns more leaves over 1.1 ns on both. The
+# inputs' hold gains with the offset. It is sized by hold repair on the built tree
+# (+0.074 ns at the fast corner at least) and judged by the sign-off's timing.
 set offset_margin 0.5
 
 proc clock_pin {inst} {

@@ -193,8 +193,12 @@ SRAM and which a macro clock cannot help.
 The clock-tree check (``checks/clock_tree_check.tcl``) measures each offset on the
 routed tree, as the clock arrival at the macro against the mean arrival at its read
 registers, and accepts the designed value up to 0.5 ns more: two tree stages and the
-routed wires. The inputs and the read registers' hold each keep over 2.5 ns at 7.14 ns
-with no offset, so the bound only catches a tree that went wrong.
+routed wires. An offset beyond its design costs the macro's input setup and its read
+registers' hold about 1.05 times what it gains. In the table below the least of these
+are +3.888 ns (input setup, slow) and +1.657 ns (read hold, fast), so 0.5 ns more still
+leaves over 1.1 ns on both. The inputs' hold runs the other way. It gains with the
+offset, and hold repair sizes it on the built tree, to +0.074 ns at the fast corner at
+least, so the sign-off's timing judges it, not the bound.
 
 Measured offsets
 ~~~~~~~~~~~~~~~~
