@@ -148,7 +148,9 @@ Snapshot stream
      - high on beat 7
    * - ``snap_tuser[7:0]``
      - out
-     - the detection's tag, on every beat
+     - the detection's tag, on every beat. From ECO 1, bit 7 carries the
+       snapshot's overrun flag instead of tag bit 7 when the snapshot
+       started with ``USER_CTRL.OVERRUN_FLAG`` at 1 (see below).
 
 AXI4-Stream rules hold: once ``snap_tvalid`` is high the beat does not
 change until it is taken. A receiver may hold ``snap_tready`` low for any
@@ -167,6 +169,87 @@ Draining 24 snapshots takes about 1,600 cycles with ``snap_tready`` high,
 so the shortest half that the block tolerates with 24 detections is 1,600
 cycles plus one cycle per refused beat. A stream that returns to a half
 sooner can overrun detections of that half, which are then flagged.
+
+Overrun flag on ``snap_tuser[7]`` (ECO 1)
+-----------------------------------------
+
+OVERRUN_COUNT and OVERRUN_TAG tell software that snapshots were overrun,
+but the DSP reads them long after the beats have gone and they keep only
+the last tag. A chip whose detector uses 7-bit tags can therefore ask the
+block to send each snapshot's overrun flag on ``snap_tuser[7]``, so that the
+DSP drops exactly the snapshots concerned. The setting is bit 0 of
+USER_CTRL (0x00C), a register of its own, so a driver that writes CTRL as a
+whole word leaves it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting the snapshot started with
+     - ``snap_tuser[7]``
+     - ``snap_tuser[6:0]``
+   * - ``OVERRUN_FLAG`` = 0
+     - tag bit 7 (as in release 1.2)
+     - tag bits 6 to 0
+   * - ``OVERRUN_FLAG`` = 1
+     - the snapshot's overrun flag
+     - tag bits 6 to 0
+
+The overrun flag is the one that OVERRUN_COUNT counts for that snapshot
+(see Stale data above). Its last read comes before beat 0, so the flag is
+final on all eight beats. For example, tag 0x85 leaves as 0x05 when its
+snapshot is clean and tag 0x05 leaves as 0x85 when it is overrun.
+OVERRUN_COUNT, OVERRUN_TAG (all eight tag bits), ``snap_tdata``,
+``snap_tlast`` and every other port and register behave as in release 1.2,
+whatever the setting.
+
+The setting follows the rule of PHASE_SCALE. The core copies
+USER_CTRL.OVERRUN_FLAG in every cycle in which STATUS.IDLE is 1, and a
+snapshot keeps the copy that was in force at its first staging read. So
+the eight beats of a snapshot always agree, and a write takes effect from
+the first snapshot that starts after the block was next idle. IDLE needs
+every started snapshot to have had its last beat taken, which includes
+beats that wait in the output stage while ``snap_tready`` is low. Software
+that needs the change at a known snapshot writes USER_CTRL with RUN at 0
+and waits for STATUS.IDLE, as it does for PHASE_SCALE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - write while STATUS.IDLE is 1
+     - applies to every snapshot that starts after it, including
+       detections already gathered while RUN is 0
+   * - write while snapshots are in flight or beats are refused
+     - USER_CTRL reads the new value at once. Snapshots keep the old
+       setting up to the next cycle with IDLE at 1, and the new one
+       applies to snapshots that start after that cycle.
+   * - write in the cycle of a first staging read from idle
+     - that snapshot (and any that follow it without an idle gap) may
+       take the old or the new setting, the same on all eight beats
+   * - a stream with no idle gap (each snapshot starts before the last
+       beat of the one before is taken)
+     - every snapshot in it keeps the setting that was in force when the
+       stream started
+   * - CTRL write (any value)
+     - no effect on USER_CTRL or on the setting
+   * - core reset alone
+     - USER_CTRL and the copy return to 0, so snapshots after the reset
+       carry tag bit 7 until software sets the flag again
+   * - APB reset alone
+     - USER_CTRL and the copy are kept, and the traffic is not disturbed
+   * - access in the first cycles after a reset
+     - as for any register (see Resets). After a core reset USER_CTRL
+       reads 0 once the core answers. After an APB reset alone the access
+       at edge 3 of ``pclk`` reads the value kept.
+   * - USER_CTRL write cut by a reset
+     - a core reset leaves 0 or the value written (the write landed before
+       the reset and was cleared, or lands after it). An APB reset leaves
+       the old value or the value written, and the bridge repeats the
+       write.
+
+In release 1.2 the address 0x00C is unmapped, so an access to it ends
+with PSLVERR. A driver can read 0x00C to tell the two releases apart.
 
 Arithmetic
 ----------
@@ -267,6 +350,13 @@ register lives in the core domain, so an access takes about eight
      - bits 9:0, the phase step per unit of Doppler and transmit slot.
        A new value applies from the first snapshot that starts after
        the block was next idle, so software changes it with RUN at 0.
+   * - 0x00C
+     - USER_CTRL (ECO 1)
+     - RW
+     - 0
+     - bit 0 OVERRUN_FLAG: send the snapshot's overrun flag on
+       ``snap_tuser[7]`` instead of tag bit 7. A new value applies as
+       for PHASE_SCALE. Unmapped in release 1.2 (PSLVERR).
    * - 0x010
      - DET_COUNT
      - RO
@@ -311,9 +401,10 @@ Core reset alone (``rst_core_n`` low while ``presetn`` stays high):
 
 * ``det_ready`` and ``snap_tvalid`` fall at once, without a clock edge.
 * The writer, the gather, the pipeline, the output stage, CTRL,
-  PHASE_SCALE and the counters are cleared. A snapshot in flight is cut
-  short without ``snap_tlast``, so the stream's receiver must be reset
-  with ``rst_core_n``. Detections accepted but not sent are lost.
+  PHASE_SCALE, USER_CTRL (ECO 1) and the counters are cleared. A snapshot
+  in flight is cut short without ``snap_tlast``, so the stream's receiver
+  must be reset with ``rst_core_n``. Detections accepted but not sent are
+  lost.
 * The staging slots restart at slot 0.
 * Stream words are dropped until edge 3. ``det_ready`` rises after
   edge 3 at the earliest.
@@ -329,8 +420,8 @@ APB reset alone (``presetn`` low while ``rst_core_n`` stays high):
 * ``pready``, ``pslverr`` and ``prdata`` fall to 0 at once. The bridge
   must restart any transfer that was open.
 * A write that the core had already taken lands as written. The
-  configuration registers, the matrix and the core's traffic are not
-  disturbed.
+  configuration registers (USER_CTRL included), the matrix and the core's
+  traffic are not disturbed.
 * Transfers are answered again from edge 3 of ``pclk``, including one
   whose access phase falls on that edge.
 
