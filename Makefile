@@ -2,6 +2,8 @@
 #
 # The block is built in two speed grades from the same RTL and scripts, vaa at 117.5 MHz and
 # vaa140 at 140 MHz. LEVEL picks one, and flow/levels/ holds what differs between them.
+# vaa_eco1 and vaa140_eco1 are ECO 1 on each grade's routed database: its RTL, model and
+# testbench changes are patches in eco/, applied to a copy in the level's build folder.
 #
 # A stage reruns only when the content of its inputs changes. Each stage has a key file
 # that holds a checksum of its inputs and of the tool versions, and the key is rewritten
@@ -12,7 +14,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-LEVELS := vaa vaa140
+GRADES := vaa vaa140
+ECO_LEVELS := vaa_eco1 vaa140_eco1
+LEVELS := $(GRADES) $(ECO_LEVELS)
 LEVEL ?= vaa
 include flow/levels/$(LEVEL).mk
 
@@ -24,6 +28,11 @@ CHECK_DIR := $(BUILD)/checks
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 RTL := $(sort $(wildcard rtl/*.sv))
+ifdef ECO
+ECO_DIR := eco/$(ECO)
+ECO_SOURCE := $(BUILD)/source
+RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+endif
 LAYOUT_SETUP = flow/setup.tcl flow/wire_model.tcl $(LEVEL_SETTINGS) $(LAYOUT_SETTINGS)
 PYTHON_EXE ?= python3
 
@@ -49,7 +58,7 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYNTH_DIR)/inputs.key: force
+$(SYNTH_DIR)/inputs.key: $(RTL) force
 	$(call content_key,$(RTL) $(FUNC_SDC) tools/synth.tcl)
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/vaa_top.v force
@@ -64,8 +73,10 @@ $(FLOW_DIR)/cts.key: $(FLOW_DIR)/placed.odb force
 $(FLOW_DIR)/global_route.key: $(FLOW_DIR)/cts.odb force
 	$(call content_key,$(FLOW_DIR)/cts.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/global_route.tcl flow/report.tcl)
 
+ifndef ECO
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/global_route.odb force
 	$(call content_key,$(FLOW_DIR)/global_route.odb $(FUNC_SDC) $(LAYOUT_SETUP) flow/route.tcl flow/fill_cells.tcl)
+endif
 
 $(FLOW_DIR)/route_extract.key: $(FLOW_DIR)/route.odb force
 	$(call content_key,$(FLOW_DIR)/route.def flow/extract.tcl)
@@ -106,8 +117,65 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
 
+ifndef ECO
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+endif
+
+# ECO levels
+# The patches go into a copy of the RTL, model, testbench and cases, and the cases are made
+# again from the patched model. The edit starts from the grade's routed database, which is
+# built first if it is missing, and the changed nets are routed with every other net's
+# wiring held. From route.odb on, the stages are those of a grade.
+ifdef ECO
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+$(ECO_SOURCE)/inputs.key: force
+	$(call content_key,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/vaa_tb.sv $(sort $(wildcard model/*.py)))
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.key
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/cases
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# The ECO's testbench reads its cases from $(ECO_DIR)/cases, as committed. The check makes
+# them again from the patched model and compares.
+.PHONY: check-eco-cases
+check-eco-cases: $(ECO_SOURCE)/applied
+	$(PYTHON_EXE) $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/cases > $(ECO_SOURCE)/gen_cases.log
+	diff -r $(ECO_SOURCE)/cases $(ECO_DIR)/cases
+	@echo "ECO cases: the committed cases are those that the patched model makes"
+
+$(RTL): $(ECO_SOURCE)/applied ;
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_START):
+	$(MAKE) LEVEL=$(ECO_GRADE) final
+
+$(FLOW_DIR)/eco_edit.key: $(ECO_START) force
+	$(call content_key,$(ECO_START) $(FUNC_SDC) $(LAYOUT_SETUP) $(ECO_DIR)/edit.tcl)
+
+$(FLOW_DIR)/eco_edit.odb: $(FLOW_DIR)/eco_edit.key
+	ECO_START=$(ECO_START) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(ECO_DIR)/edit.tcl 2>&1 | tee $(FLOW_DIR)/eco_edit.log
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/eco_edit.odb force
+	$(call content_key,$(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/eco_cells.txt \
+	    flow/eco_route.py flow/eco_route.tcl \
+	    flow/eco_finish.tcl flow/fill_cells.tcl $(LAYOUT_SETUP))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
+	$(PYTHON_EXE) flow/eco_route.py hold $(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_nets.txt \
+	    $(FLOW_DIR)/eco_scratch.def $(FLOW_DIR)/eco_cells.txt $(FLOW_DIR)/eco_routed_nets.txt 2>&1 | tee $(FLOW_DIR)/eco_route.log
+	ECO_ROUTE_INPUT=$(FLOW_DIR)/eco_scratch.def ECO_ROUTE_OUTPUT=$(FLOW_DIR)/eco_scratch_routed.def \
+	    ECO_ROUTE_REPORTS=$(FLOW_DIR) $(LAYOUT) flow/eco_route.tcl 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
+	$(PYTHON_EXE) flow/eco_route.py splice $(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_scratch_routed.def \
+	    $(FLOW_DIR)/eco_routed_nets.txt $(FLOW_DIR)/eco_routed.def 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+endif
 
 # Parasitics are extracted from the DEF in a session of their own
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_extract.key
@@ -180,9 +248,10 @@ selftest-fill-timing: $(FLOW_DIR)/fill_timing.txt
 include flow/views.mk
 
 # Sign-off of the routed block, from a clean build
-# Both levels side by side, each with its whole sign-off and then the project's own checks.
-# Every part runs even when an earlier one fails, and the target fails if any did. Power and
-# drop run again at the typical and fast corners for the supply checks.
+# The grades are rebuilt first, since each ECO level starts from its grade's database. Then
+# every level runs side by side, each with its whole sign-off and then the project's own
+# checks. Every part runs even when an earlier one fails, and the target fails if any did.
+# Power and drop run again at the typical and fast corners for the supply checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
               check-grid-current check-supply check-top-metal check-views check-drop-in check-fill-timing \
@@ -191,14 +260,24 @@ OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan ch
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 
 signoff:
-	$(MAKE) -k -j2 $(addprefix signoff-,$(LEVELS))
+	status=0; \
+	$(MAKE) -k -j2 $(addprefix rebuild-,$(GRADES)) || status=1; \
+	$(MAKE) -k -j4 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	exit $$status
+
+$(addprefix rebuild-,$(LEVELS)):
+	$(MAKE) LEVEL=$(@:rebuild-%=%) rebuild-level
 
 $(addprefix signoff-,$(LEVELS)):
 	$(MAKE) LEVEL=$(@:signoff-%=%) signoff-level
 
-signoff-level:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR)
+rebuild-level:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR) $(ECO_SOURCE)
 	$(MAKE) final views
+
+# An ECO level is rebuilt here, and a grade is only brought up to date.
+signoff-level:
+	$(if $(ECO),$(MAKE) rebuild-level,$(MAKE) final views)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j2 supply-corners || status=1; \
