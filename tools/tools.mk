@@ -39,3 +39,16 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_STAGE) $(SYNTH_DIR)/reference.v tools/e
 	sed 's|@PLATFORM@|$(PLATFORM)|g' tools/eqcheck/vaa.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml
 	touch $@
+
+# Self-test of an ECO level's equivalence: its grade's routed netlist, which lacks the
+# change, must differ from the patched RTL
+EQUIVALENCE_SELFTEST_DIR = $(FLOW_DIR)/equivalence_selftest
+
+.PHONY: selftest-equivalence
+selftest-equivalence: $(SYNTH_DIR)/reference.v
+	rm -rf $(EQUIVALENCE_SELFTEST_DIR) && mkdir -p $(EQUIVALENCE_SELFTEST_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIVALENCE_SELFTEST_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_SELFTEST_DIR)/in/stages
+	python3 tools/eqcheck/drop_scan_out.py $(EQUIVALENCE_SELFTEST_NETLIST) $(EQUIVALENCE_SELFTEST_DIR)/in/placed.v
+	sed 's|@PLATFORM@|$(PLATFORM)|g' tools/eqcheck/vaa.yaml > $(EQUIVALENCE_SELFTEST_DIR)/job.yaml
+	$(call expect_failure,equivalence,(cd "$$(realpath $(EQUIVALENCE_SELFTEST_DIR))" && eqcheck --config job.yaml),Verdict: NOT-EQUIVALENT)
