@@ -256,6 +256,9 @@ include flow/views.mk
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
               check-grid-current check-supply check-top-metal check-views check-drop-in check-fill-timing \
               check-selftest selftest-views selftest-fill-timing
+# An ECO level also proves its routed netlist equal to the patched RTL, shows that its
+# grade's netlist is not, and holds its committed cases to those of the patched model.
+ECO_CHECKS := equivalence selftest-equivalence check-eco-cases
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 
@@ -281,7 +284,7 @@ signoff-level:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j2 supply-corners || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(if $(ECO),$(ECO_CHECKS)) || status=1; \
 	exit $$status
 
 # Pictures of the stages
