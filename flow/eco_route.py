@@ -4,9 +4,9 @@
 eco_route.py hold PATCHED.def NETS.txt SCRATCH.def [CELLS.txt ROUTED.txt]
 eco_route.py splice PATCHED.def ROUTED_SCRATCH.def NETS.txt OUT.def
 
-CELLS.txt gives the new cells' boxes (name x1 y1 x2 y2, database units). A held net with
-wiring on Metal1, Metal2 or their vias over a new cell would shut in its pins, so it is
-routed too, and ROUTED.txt lists every net to route, for splice.
+CELLS.txt gives boxes around the new cells' pins (name x1 y1 x2 y2, database units). A held
+net with wiring on Metal1, Metal2 or their vias in such a box would shut in the pin, so it
+is routed too, and ROUTED.txt lists every net to route, for splice.
 """
 import collections
 import os

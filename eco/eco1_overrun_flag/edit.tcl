@@ -282,27 +282,44 @@ proc clock_port {pin} {
     return ""
 }
 
-# A new flop is clocked from the nearest leaf of the ungated clk_core tree that drives
-# fewer than eight sinks, and joins the scan chain in front of the nearest flop of a
-# clk_core chain. Synchronizer stages are left alone, since their outputs must feed their
-# next stage only. Scan enable and reset come from the nets nearby that carry them.
-proc add_flop {name target reset_like} {
-    set flop [odb::dbInst_create $::block [$::db findMaster sg13g2_sdfrbpq_1] $name]
-    lappend ::added_cells $name
-    place_cell $flop $target
-    set here [center $flop]
+# A new flop is clocked from the leaf of the ungated clk_core tree nearest to where it
+# belongs that drives fewer than eight sinks, all of them flops, and is placed among
+# those flops. A leaf that feeds clock gates stands higher in the tree and arrives about
+# 0.3 ns early. The flop joins the scan chain in front of the nearest flop of a clk_core
+# chain. Synchronizer stages are left alone, since their outputs must feed their next
+# stage only. Scan enable and reset come from the nets nearby that carry them.
+proc register_leaf {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [[$pin getInst] findITerm SCD] eq "NULL"} { return 0 }
+    }
+    return 1
+}
 
+proc leaf_middle {net} {
+    set places [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? [center [$pin getInst]] : [continue]} }]
+    set xs [lmap p $places { lindex $p 0 }]
+    set ys [lmap p $places { lindex $p 1 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc add_flop {name target reset_like} {
     set leaf ""
     foreach net [$::block getNets] {
         if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
-        if {[sinks $net] >= $::max_fanout} continue
-        set d [distance [center [[$net getFirstOutput] getInst]] $here]
+        if {[sinks $net] >= $::max_fanout || ![register_leaf $net]} continue
+        set d [distance [leaf_middle $net] $target]
         if {$leaf eq "" || $d < $leaf_distance} {
             set leaf $net
             set leaf_distance $d
         }
     }
-    if {$leaf eq "" || $leaf_distance > 150000} { error "ECO: no free clk_core leaf within 150 um of $name" }
+    if {$leaf eq "" || $leaf_distance > 300000} { error "ECO: no free clk_core leaf within 300 um of $name's place" }
+
+    # the flop stands among the leaf's flops
+    set flop [odb::dbInst_create $::block [$::db findMaster sg13g2_sdfrbpq_1] $name]
+    lappend ::added_cells $name
+    place_cell $flop [leaf_middle $leaf]
+    set here [center $flop]
 
     set next ""
     foreach other [dict values $::registers] {
@@ -318,7 +335,7 @@ proc add_flop {name target reset_like} {
     }
     if {$next eq ""} { error "ECO: no scan neighbour for $name" }
     set scan_in [pin_net $next SCD]
-    puts [format "ECO: %s clocked by %s (%.0f um), scans in from %s, out to %s (%.0f um)" $name [$leaf getName] \
+    puts [format "ECO: %s clocked by %s (its flops %.0f um away), scans in from %s, out to %s (%.0f um)" $name [$leaf getName] \
         [expr {$leaf_distance / 1000.0}] [[next_back $scan_in] getName] [$next getName] [expr {$next_distance / 1000.0}]]
 
     connect $flop CLK $leaf
@@ -583,11 +600,16 @@ set listing [open $build/eco_nets.txt w]
 foreach name $changed_nets { puts $listing $name }
 close $listing
 
-# Boxes of the new cells, whose pins the router must reach through held wiring
+# Pins of the new cells, which the router must reach through held wiring, each with half
+# a micron around it for the access via
 set listing [open $build/eco_cells.txt w]
 foreach name $added_cells {
-    set box [[$block findInst $name] getBBox]
-    puts $listing "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    foreach pin [[$block findInst $name] getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} continue
+        set box [$pin getBBox]
+        puts $listing "$name/[[$pin getMTerm] getName] [expr {[$box xMin] - 500}] [expr {[$box yMin] - 500}] \
+            [expr {[$box xMax] + 500}] [expr {[$box yMax] + 500}]"
+    }
 }
 close $listing
 puts "ECO: [llength $added_cells] cells added, [llength $removed_fill] fill and decap cells taken out, [llength $changed_nets] nets to route"
