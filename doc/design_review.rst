@@ -7,7 +7,8 @@ was shown with a failing case. The plan was changed as stated, and the last
 column names the test or run that shows the fix holds. Bench runs are
 named by their ``+test=`` plusarg (``tb/vaa_tb.sv``). A second round of
 cases came from a later reading of the plan (S1 to S3). The plan of the
-140 MHz grade was read in the same way before its first layout (G1 to G3).
+140 MHz grade was read in the same way before its first layout (G1 to G3),
+and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,58 @@ cases came from a later reading of the plan (S1 to S3). The plan of the
        from the grade's sign-off.
      - the grade's sign-off power and IR at the slow corner and its supply
        check (run 017)
+   * - E1
+     - In the output band most leaf buffers sit below a slot clock gate,
+       whose enable is a beat pushed into that slot. A copy flop clocked
+       there sees an edge only while the block is busy, when its input
+       equals its output, so after a write of 1 the copy stays 0 and
+       ``snap_tuser[7]`` keeps tag bit 7. A free leaf with eight sinks
+       already breaks the fanout limit of 8 on clocks.
+     - serious
+     - Each new flop is clocked from a leaf of the ungated ``clk_core``
+       tree (``clknet_leaf_*_clk_core``) that drives fewer than eight
+       sinks, found by query in the edit script.
+     - equivalence of each ECO netlist with the patched RTL (clocks and
+       next state), the ECO bench on the gate netlists (sign-off
+       ``gatesim``), the sign-off's fanout check, and the three flag runs,
+       each of which fails on RTL whose copy is clocked only while a beat
+       is pushed
+   * - E2
+     - About 60 nets change, but a detailed route on the routed block also
+       rips up nearby nets and clock trunks, so a rerouted-nets target
+       set from the changed nets fails, and a moved ``clk_core`` trunk
+       shifts the mean port-register arrival that the hand-off SDC counts
+       from.
+     - serious
+     - Every other net is held as special wiring while the changed nets
+       are routed, and only nets whose Metal1 or Metal2 lies over a new
+       cell are routed with them. The targets come from the trial ECO
+       route (24 cells and 93 nets on ``vaa``, 23 and 89 on ``vaa140``),
+       and the views are written again from the ECO's database.
+     - the ECO levels' frozen check against their targets, and their
+       sign-off timing and view checks
+   * - E3
+     - The flow places each decap cell between fill cells, since a decap
+       cell next to some logic cells breaks M1.b. Taking out the fill
+       next to a decap cell for a new gate leaves the decap against logic.
+     - minor
+     - A new cell takes the sites of fill and decap cells, and a decap
+       cell that would touch it goes too. The gaps take plain fill after
+       the route, and the run record lists every cell taken out.
+     - the ECO levels' DRC with no waiver
+   * - E4
+     - The frozen check counts only cells with signal pins, so taking out
+       fill or decap cells is no change, and an exception that names them
+       fails as matching no change.
+     - minor
+     - The frozen table of each ECO level has no exception. Fill and decap
+       cells taken out are listed in the run record.
+     - the ECO levels' frozen check
+   * - E5
+     - With CTRL = 3 (RUN and the flag), a release 1.2 driver writes
+       CTRL = 0 to load coefficients and CTRL = 1 to restart. The flag is
+       then 0, and overrun snapshots leave with bit 7 low.
+     - minor
+     - The flag is a register of its own, USER_CTRL at 0x00C.
+     - the second part of the ``overrun_flag`` run (CTRL written as a
+       whole word, RUN 0 then 1, with the flag set)

@@ -543,6 +543,85 @@ The two-flop synchronizers of ``clk_core`` have 1.37 ns less to resolve. With th
 assumed time constant of the grade's plan their MTBF falls from about 3e20 to 3e14
 years, still far beyond a product's life.
 
+ECO 1: overrun flag on ``snap_tuser[7]``
+----------------------------------------
+
+ECO 1 lets the angle-estimation DSP drop each snapshot whose data was overrun. Software
+sets USER_CTRL.OVERRUN_FLAG (0x00C, bit 0), and from the next idle block on every beat
+of a snapshot carries that snapshot's overrun flag on ``snap_tuser[7]`` in place of tag
+bit 7. With the bit at 0, which reset gives, the ports behave as in release 1.2. In
+release 1.2 an access to 0x00C ends with PSLVERR, so a driver can read 0x00C to tell the
+two apart. The register and the port are specified in :doc:`interface`, in its section
+on the overrun flag. OVERRUN_COUNT, OVERRUN_TAG, CTRL and every other port and register
+are unchanged.
+
+The change is a functional ECO on each grade's routed database, so the chip keeps the
+abstract, the pin file, the outline and the supply pins, and ``make check-drop-in`` holds
+both ECO levels to ``vaa``'s. The chip takes these views again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``vaa_eco1`` (117.5 MHz)
+     - ``vaa140_eco1`` (140 MHz)
+   * - Liberty, slow and fast
+     - ``views/vaa_eco1/vaa_top_*.lib``
+     - ``views/vaa140_eco1/vaa_top_*.lib``
+   * - hand-off SDC, four
+     - ``views/vaa_eco1/vaa_*_*.sdc``
+     - ``views/vaa140_eco1/vaa_*_*.sdc``
+   * - GDS, netlist, SPEF
+     - ``make LEVEL=vaa_eco1 views``
+     - ``make LEVEL=vaa140_eco1 views``
+   * - abstract and pin file
+     - identical to ``vaa``'s, committed again beside the others
+     - identical to ``vaa``'s
+
+The ECO adds two scan flops, both clocked by the free-running ``clk_core`` and stitched
+into a ``clk_core`` chain next to a flop of that clock, and the logic around them
+(24 cells on ``vaa``, 22 on ``vaa140``). No cell of the release moved, and no port,
+SRAM, clock gate, crossing, chain count or TopMetal1 strap changed. The chains after the
+ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.2
+     - ``vaa_eco1``
+     - ``vaa140_eco1``
+   * - 0 (``pclk``)
+     - 84
+     - 84
+     - 84
+   * - 2
+     - 620
+     - 622
+     - 621
+   * - 3
+     - 620
+     - 620
+     - 621
+   * - 1, 4 to 7
+     - 619, 619, 620, 620, 620
+     - unchanged
+     - unchanged
+
+``snap_tuser[7]`` gains two multiplexers between the slot flops and its port buffer. In
+the flow's timing of the routed blocks it lost 0.275 ns of setup on ``vaa`` (+2.316 to
++2.041 ns at the slow corner) and 0.333 ns on ``vaa140`` (+1.005 to +0.672 ns), against
+its output budget of 3.4 ns. Its hold rose slightly at both corners. The nets that the
+ECO route moved cost their neighbours a few tens of picoseconds (``snap_tuser[6]``
+-0.035 and -0.084 ns), and the worst slack of each block did not move: +0.979 ns on
+``vaa`` and +0.272 to +0.276 ns on ``vaa140``. The mean ``clk_core`` arrival at the port
+registers, which every port budget of the hand-off SDC counts from, moved by at most
+1 ps.
+
+What stays: the port budgets, the clocks and resets, power and the supply pins, the
+traffic rules and the release's register map apart from 0x00C. The chip's own timing
+must be run again with the new Liberty views, and its LVS and DRC with the new GDS.
+
 Known gaps
 ----------
 
