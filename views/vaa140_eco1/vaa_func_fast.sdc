@@ -46,7 +46,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
 # clk_core: mean arrival at the port registers 0.710 ns at the fast corner
-# reference u_regs.u_overrun_count.value[5]$_DFFE_PP0P_/CLK, early 0.675 ns, late 0.746 ns
+# reference u_gather.pending[0][7]$_DFFE_PP0P_/CLK, early 0.675 ns, late 0.746 ns
 
 # Cube write stream
 set_input_delay -clock clk_core -max 4.146 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
@@ -66,25 +66,25 @@ set_output_delay -clock clk_core -min -0.746 [get_ports {snap_tvalid snap_tdata[
 
 # APB
 # pclk: mean arrival at the port registers 0.338 ns at the fast corner
-# reference u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.324 ns, late 0.358 ns
-set_input_delay -clock pclk -max 10.359 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+# reference u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.323 ns, late 0.357 ns
+set_input_delay -clock pclk -max 10.358 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min 0.323 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_output_delay -clock pclk -max 9.677 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.359 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.358 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
 # clk_core: mean arrival at the port registers 0.710 ns at the fast corner
-# reference u_regs.u_overrun_count.value[5]$_DFFE_PP0P_/CLK, early 0.675 ns, late 0.746 ns
+# reference u_gather.pending[0][7]$_DFFE_PP0P_/CLK, early 0.675 ns, late 0.746 ns
 set_input_delay -clock clk_core -max 2.531 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.674 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 1.111 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -0.746 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.338 ns at the fast corner
-# reference u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.324 ns, late 0.358 ns
-set_input_delay -clock pclk -max 5.359 [get_ports {scan_in[0]}]
+# reference u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.323 ns, late 0.357 ns
+set_input_delay -clock pclk -max 5.358 [get_ports {scan_in[0]}]
 set_input_delay -clock pclk -min 0.323 [get_ports {scan_in[0]}]
 set_output_delay -clock pclk -max 4.677 [get_ports {scan_out[0]}]
-set_output_delay -clock pclk -min -0.359 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -min -0.358 [get_ports {scan_out[0]}]

@@ -46,7 +46,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
 # clk_core: mean arrival at the port registers 1.648 ns at the slow corner
-# reference u_pipe.g_lane[2].u_lane.product_im[13]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
+# reference u_pipe.g_lane[2].u_lane.sum_im[11]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
 
 # Cube write stream
 set_input_delay -clock clk_core -max 5.131 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
@@ -65,26 +65,26 @@ set_output_delay -clock clk_core -max 1.835 [get_ports {snap_tvalid snap_tdata[*
 set_output_delay -clock clk_core -min -1.731 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
-# pclk: mean arrival at the port registers 0.811 ns at the slow corner
-# reference u_apb.prdata[19]$_DFF_PN0_/CLK, early 0.771 ns, late 0.852 ns
-set_input_delay -clock pclk -max 10.852 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_input_delay -clock pclk -min 0.770 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_output_delay -clock pclk -max 9.230 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.852 [get_ports {prdata[*] pready pslverr}]
+# pclk: mean arrival at the port registers 0.810 ns at the slow corner
+# reference u_cdc.access_wdata[4]$_DFF_P_/CLK, early 0.770 ns, late 0.851 ns
+set_input_delay -clock pclk -max 10.851 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay -clock pclk -min 0.769 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_output_delay -clock pclk -max 9.231 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.851 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
 # clk_core: mean arrival at the port registers 1.648 ns at the slow corner
-# reference u_pipe.g_lane[2].u_lane.product_im[13]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
+# reference u_pipe.g_lane[2].u_lane.sum_im[11]$_DFF_P_/CLK, early 1.565 ns, late 1.730 ns
 set_input_delay -clock clk_core -max 3.516 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 1.565 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 0.220 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -1.731 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.811 ns at the slow corner
-# reference u_apb.prdata[19]$_DFF_PN0_/CLK, early 0.771 ns, late 0.852 ns
-set_input_delay -clock pclk -max 5.852 [get_ports {scan_in[0]}]
-set_input_delay -clock pclk -min 0.770 [get_ports {scan_in[0]}]
-set_output_delay -clock pclk -max 4.230 [get_ports {scan_out[0]}]
-set_output_delay -clock pclk -min -0.852 [get_ports {scan_out[0]}]
+# pclk: mean arrival at the port registers 0.810 ns at the slow corner
+# reference u_cdc.access_wdata[4]$_DFF_P_/CLK, early 0.770 ns, late 0.851 ns
+set_input_delay -clock pclk -max 5.851 [get_ports {scan_in[0]}]
+set_input_delay -clock pclk -min 0.769 [get_ports {scan_in[0]}]
+set_output_delay -clock pclk -max 4.231 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -min -0.851 [get_ports {scan_out[0]}]

@@ -53,15 +53,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
 # clk_core: mean arrival at the port registers 0.710 ns at the fast corner
-# reference u_regs.u_overrun_count.value[5]$_DFFE_PP0P_/CLK, early 0.675 ns, late 0.746 ns
+# reference u_gather.pending[0][7]$_DFFE_PP0P_/CLK, early 0.675 ns, late 0.746 ns
 set_input_delay -clock clk_core -max 10.746 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.674 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 9.326 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -0.746 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.338 ns at the fast corner
-# reference u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.324 ns, late 0.358 ns
-set_input_delay -clock pclk -max 10.359 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+# reference u_cdc.access_wdata[22]$_DFF_P_/CLK, early 0.323 ns, late 0.357 ns
+set_input_delay -clock pclk -max 10.358 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_input_delay -clock pclk -min 0.323 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_output_delay -clock pclk -max 9.677 [get_ports {prdata[*] pready pslverr scan_out[0]}]
-set_output_delay -clock pclk -min -0.359 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+set_output_delay -clock pclk -min -0.358 [get_ports {prdata[*] pready pslverr scan_out[0]}]

@@ -45,7 +45,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
 # clk_core: mean arrival at the port registers 0.712 ns at the fast corner
-# reference u_pipe.g_lane[1].u_lane.sum_re[5]$_DFF_P_/CLK, early 0.677 ns, late 0.748 ns
+# reference u_pipe.u_sample_buffer.g_bank[0].g_entry[14].value[31]$_DFF_P_/CLK, early 0.677 ns, late 0.748 ns
 
 # Cube write stream
 set_input_delay -clock clk_core -max 4.148 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
@@ -64,26 +64,26 @@ set_output_delay -clock clk_core -max 2.724 [get_ports {snap_tvalid snap_tdata[*
 set_output_delay -clock clk_core -min -0.748 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
-# pclk: mean arrival at the port registers 0.342 ns at the fast corner
-# reference u_cdc.access_wdata[11]$_DFF_P_/CLK, early 0.325 ns, late 0.359 ns
-set_input_delay -clock pclk -max 10.360 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_input_delay -clock pclk -min 0.324 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_output_delay -clock pclk -max 9.676 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.360 [get_ports {prdata[*] pready pslverr}]
+# pclk: mean arrival at the port registers 0.344 ns at the fast corner
+# reference u_apb.prdata[11]$_DFF_PN0_/CLK, early 0.326 ns, late 0.361 ns
+set_input_delay -clock pclk -max 10.361 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay -clock pclk -min 0.326 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_output_delay -clock pclk -max 9.674 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.361 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
 # clk_core: mean arrival at the port registers 0.712 ns at the fast corner
-# reference u_pipe.g_lane[1].u_lane.sum_re[5]$_DFF_P_/CLK, early 0.677 ns, late 0.748 ns
+# reference u_pipe.u_sample_buffer.g_bank[0].g_entry[14].value[31]$_DFF_P_/CLK, early 0.677 ns, late 0.748 ns
 set_input_delay -clock clk_core -max 2.878 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.676 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 1.454 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -0.748 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.342 ns at the fast corner
-# reference u_cdc.access_wdata[11]$_DFF_P_/CLK, early 0.325 ns, late 0.359 ns
-set_input_delay -clock pclk -max 5.360 [get_ports {scan_in[0]}]
-set_input_delay -clock pclk -min 0.324 [get_ports {scan_in[0]}]
-set_output_delay -clock pclk -max 4.676 [get_ports {scan_out[0]}]
-set_output_delay -clock pclk -min -0.360 [get_ports {scan_out[0]}]
+# pclk: mean arrival at the port registers 0.344 ns at the fast corner
+# reference u_apb.prdata[11]$_DFF_PN0_/CLK, early 0.326 ns, late 0.361 ns
+set_input_delay -clock pclk -max 5.361 [get_ports {scan_in[0]}]
+set_input_delay -clock pclk -min 0.326 [get_ports {scan_in[0]}]
+set_output_delay -clock pclk -max 4.674 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -min -0.361 [get_ports {scan_out[0]}]

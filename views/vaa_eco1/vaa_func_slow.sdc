@@ -64,12 +64,12 @@ set_output_delay -clock clk_core -max 1.850 [get_ports {snap_tvalid snap_tdata[*
 set_output_delay -clock clk_core -min -1.714 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
-# pclk: mean arrival at the port registers 0.835 ns at the slow corner
-# reference u_cdc.access_wdata[10]$_DFF_P_/CLK, early 0.793 ns, late 0.877 ns
-set_input_delay -clock pclk -max 10.877 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_input_delay -clock pclk -min 0.793 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_output_delay -clock pclk -max 9.207 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.877 [get_ports {prdata[*] pready pslverr}]
+# pclk: mean arrival at the port registers 0.840 ns at the slow corner
+# reference u_cdc.access_addr[6]$_DFF_P_/CLK, early 0.798 ns, late 0.882 ns
+set_input_delay -clock pclk -max 10.882 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay -clock pclk -min 0.797 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_output_delay -clock pclk -max 9.203 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.882 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
@@ -81,9 +81,9 @@ set_input_delay -clock clk_core -min 1.550 [get_ports {scan_in[7] scan_in[6] sca
 set_output_delay -clock clk_core -max 0.580 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -1.714 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.835 ns at the slow corner
-# reference u_cdc.access_wdata[10]$_DFF_P_/CLK, early 0.793 ns, late 0.877 ns
-set_input_delay -clock pclk -max 5.877 [get_ports {scan_in[0]}]
-set_input_delay -clock pclk -min 0.793 [get_ports {scan_in[0]}]
-set_output_delay -clock pclk -max 4.207 [get_ports {scan_out[0]}]
-set_output_delay -clock pclk -min -0.877 [get_ports {scan_out[0]}]
+# pclk: mean arrival at the port registers 0.840 ns at the slow corner
+# reference u_cdc.access_addr[6]$_DFF_P_/CLK, early 0.798 ns, late 0.882 ns
+set_input_delay -clock pclk -max 5.882 [get_ports {scan_in[0]}]
+set_input_delay -clock pclk -min 0.797 [get_ports {scan_in[0]}]
+set_output_delay -clock pclk -max 4.203 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -min -0.882 [get_ports {scan_out[0]}]

@@ -50,15 +50,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
 # clk_core: mean arrival at the port registers 0.712 ns at the fast corner
-# reference u_pipe.g_lane[1].u_lane.sum_re[5]$_DFF_P_/CLK, early 0.677 ns, late 0.748 ns
+# reference u_pipe.u_sample_buffer.g_bank[0].g_entry[14].value[31]$_DFF_P_/CLK, early 0.677 ns, late 0.748 ns
 set_input_delay -clock clk_core -max 10.748 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.676 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 9.324 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -0.748 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.342 ns at the fast corner
-# reference u_cdc.access_wdata[11]$_DFF_P_/CLK, early 0.325 ns, late 0.359 ns
-set_input_delay -clock pclk -max 10.360 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_input_delay -clock pclk -min 0.324 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_output_delay -clock pclk -max 9.676 [get_ports {prdata[*] pready pslverr scan_out[0]}]
-set_output_delay -clock pclk -min -0.360 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+# pclk: mean arrival at the port registers 0.344 ns at the fast corner
+# reference u_apb.prdata[11]$_DFF_PN0_/CLK, early 0.326 ns, late 0.361 ns
+set_input_delay -clock pclk -max 10.361 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+set_input_delay -clock pclk -min 0.326 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+set_output_delay -clock pclk -max 9.674 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+set_output_delay -clock pclk -min -0.361 [get_ports {prdata[*] pready pslverr scan_out[0]}]

@@ -56,9 +56,9 @@ set_input_delay -clock clk_core -min 1.550 [get_ports {cw_valid cw_addr[*] cw_da
 set_output_delay -clock clk_core -max 8.450 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -1.714 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
-# pclk: mean arrival at the port registers 0.835 ns at the slow corner
-# reference u_cdc.access_wdata[10]$_DFF_P_/CLK, early 0.793 ns, late 0.877 ns
-set_input_delay -clock pclk -max 10.877 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_input_delay -clock pclk -min 0.793 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
-set_output_delay -clock pclk -max 9.207 [get_ports {prdata[*] pready pslverr scan_out[0]}]
-set_output_delay -clock pclk -min -0.877 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+# pclk: mean arrival at the port registers 0.840 ns at the slow corner
+# reference u_cdc.access_addr[6]$_DFF_P_/CLK, early 0.798 ns, late 0.882 ns
+set_input_delay -clock pclk -max 10.882 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+set_input_delay -clock pclk -min 0.797 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+set_output_delay -clock pclk -max 9.203 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+set_output_delay -clock pclk -min -0.882 [get_ports {prdata[*] pready pslverr scan_out[0]}]
