@@ -148,6 +148,14 @@ check-eco-cases: $(ECO_SOURCE)/applied
 	diff -r $(ECO_SOURCE)/cases $(ECO_DIR)/cases
 	@echo "ECO cases: the committed cases are those that the patched model makes"
 
+# The committed cases with one expected beat changed
+.PHONY: selftest-eco-cases
+selftest-eco-cases: check-eco-cases
+	rm -rf $(SELFTEST_DIR)/eco_cases && mkdir -p $(SELFTEST_DIR)
+	cp -r $(ECO_DIR)/cases $(SELFTEST_DIR)/eco_cases
+	sed -i '$$s/^\(.\)/f/' $(SELFTEST_DIR)/eco_cases/overrun_flag.hex
+	$(call expect_failure,eco_cases,diff -r $(ECO_SOURCE)/cases $(SELFTEST_DIR)/eco_cases,^> f)
+
 $(RTL): $(ECO_SOURCE)/applied ;
 
 .PHONY: eco-source
@@ -258,7 +266,7 @@ OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan ch
               check-selftest selftest-views selftest-fill-timing
 # An ECO level also proves its routed netlist equal to the patched RTL, shows that its
 # grade's netlist is not, and holds its committed cases to those of the patched model.
-ECO_CHECKS := equivalence selftest-equivalence check-eco-cases
+ECO_CHECKS := equivalence selftest-equivalence check-eco-cases selftest-eco-cases
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 
