@@ -282,9 +282,11 @@ $(addprefix rebuild-,$(LEVELS)):
 $(addprefix signoff-,$(LEVELS)):
 	$(MAKE) LEVEL=$(@:signoff-%=%) signoff-level
 
+# An ECO level's layout does not start from its synthesis, which the sign-off reads,
+# so it is made beside the layout.
 rebuild-level:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEW_DIR) $(ECO_SOURCE)
-	$(MAKE) final views
+	$(MAKE) final views $(if $(ECO),synth)
 
 # An ECO level is rebuilt here, and a grade is only brought up to date.
 signoff-level:
