@@ -27,3 +27,5 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 017-record-both-grades,vaa140,0104686,"sign-off, faults mended in 30972d8 and 6dfe9e5 (make signoff --record from a clean clone)",0.267,0.0,0.074,0,0,1462251
 018-release-1.2,vaa,3b85cf3,release 1.2 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
 018-release-1.2,vaa140,3b85cf3,release 1.2 (make signoff --release from a clean clone),0.267,0.0,0.074,0,0,1462251
+019-eco1,vaa_eco1,0a780eb,"ECO 1 routed and signed off, all but record (working build)",0.974,0.0,0.120,0,0,1441810
+019-eco1,vaa140_eco1,0a780eb,"ECO 1 routed and signed off, all but record (working build)",0.274,0.0,0.074,0,0,1462688
