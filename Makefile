@@ -257,10 +257,11 @@ include flow/views.mk
 
 # Sign-off of the routed block, from a clean build
 # The grades are rebuilt first, since each ECO level starts from its grade's database. Then
-# every level runs side by side, each with its whole sign-off and then the project's own
-# checks. Every part runs even when an earlier one fails, and the target fails if any did.
-# Power and drop run again at the typical and fast corners for the supply checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the levels run two at a time, each with its whole sign-off and then the project's own
+# checks. Four sign-offs side by side need more than the machine's 47 GB, and the kernel
+# stopped all four. Every part runs even when an earlier one fails, and the target fails
+# if any did. Power and drop run again at the typical and fast corners for the supply
+# checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan check-xprop check-clock-tree \
               check-grid-current check-supply check-top-metal check-views check-drop-in check-fill-timing \
               check-selftest selftest-views selftest-fill-timing
@@ -273,7 +274,7 @@ ECO_CHECKS := equivalence selftest-equivalence check-eco-cases selftest-eco-case
 signoff:
 	status=0; \
 	$(MAKE) -k -j2 $(addprefix rebuild-,$(GRADES)) || status=1; \
-	$(MAKE) -k -j4 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -k -j2 $(addprefix signoff-,$(LEVELS)) || status=1; \
 	exit $$status
 
 $(addprefix rebuild-,$(LEVELS)):
