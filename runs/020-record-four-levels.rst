@@ -44,3 +44,22 @@ Commit ``c78d435`` runs the levels two at a time, as the grades ran in runs 017 
 
 The grades' record of run 017 still stands for their layouts, which are byte for byte
 those of runs 017 and 018.
+
+Record of the ECO levels
+------------------------
+
+In the same clone, at commit ``82e7c67``, both ECO levels were then signed off with
+``--record``, two side by side (``signoff run signoff/vaa_eco1.toml --record`` and the
+same for ``vaa140_eco1``), on the layouts rebuilt above::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  drc          3 of 3 items passed, 4365 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 226 s
+    SIGNOFF PASS vaa_eco1: 32 passed; not applicable: levels, record
+    SIGNOFF PASS vaa140_eco1: 32 passed; not applicable: levels, record
+
+Their figures are those of run 019 (setup +0.974 and +0.274 ns, hold +0.120 and
++0.074 ns), and ``runs/signoff.csv`` now holds their rows beside the grades' rows of run
+017. The own checks were not run again in this clone; they passed on the same layouts in
+run 019. Release 1.3 is the next run.

@@ -31,3 +31,5 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 019-eco1,vaa140_eco1,0a780eb,"ECO 1 routed and signed off, all but record (working build)",0.274,0.0,0.074,0,0,1462688
 020-record-four-levels,vaa,0a780eb,"rebuilt byte for byte as release 1.2; sign-off stopped for want of memory (four side by side)",,,,,,1441349
 020-record-four-levels,vaa140,0a780eb,"rebuilt byte for byte as release 1.2; sign-off stopped for want of memory (four side by side)",,,,,,1462251
+020-record-four-levels,vaa_eco1,82e7c67,signed off with --record in the clean clone,0.974,0.0,0.120,0,0,1441810
+020-record-four-levels,vaa140_eco1,82e7c67,signed off with --record in the clean clone,0.274,0.0,0.074,0,0,1462688

@@ -29,3 +29,33 @@ vaa140,setup_slack_ns,0.266675
 vaa140,synth_cells,35896
 vaa140,timed_endpoints,19213
 vaa140,wire_length_um,2.62196e+06
+vaa140_eco1,bench_drained_per_half,24
+vaa140_eco1,bench_snapshot_interval_cycles,64
+vaa140_eco1,cell_area_um2,710811
+vaa140_eco1,core_area_um2,2.46766e+06
+vaa140_eco1,die_area_um2,2.49519e+06
+vaa140_eco1,excepted_endpoints,608
+vaa140_eco1,exceptions,12
+vaa140_eco1,hold_slack_ns,0.07432
+vaa140_eco1,max_delays_ns,10.71
+vaa140_eco1,period_ns,7.14
+vaa140_eco1,power_mw,19.1374
+vaa140_eco1,setup_slack_ns,0.27443
+vaa140_eco1,synth_cells,35976
+vaa140_eco1,timed_endpoints,19223
+vaa140_eco1,wire_length_um,2.62593e+06
+vaa_eco1,bench_drained_per_half,24
+vaa_eco1,bench_snapshot_interval_cycles,64
+vaa_eco1,cell_area_um2,689933
+vaa_eco1,core_area_um2,2.46766e+06
+vaa_eco1,die_area_um2,2.49519e+06
+vaa_eco1,excepted_endpoints,608
+vaa_eco1,exceptions,12
+vaa_eco1,hold_slack_ns,0.119655
+vaa_eco1,max_delays_ns,12.51
+vaa_eco1,period_ns,8.51
+vaa_eco1,power_mw,15.8708
+vaa_eco1,setup_slack_ns,0.974455
+vaa_eco1,synth_cells,35790
+vaa_eco1,timed_endpoints,19223
+vaa_eco1,wire_length_um,2.59815e+06
