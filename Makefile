@@ -161,6 +161,22 @@ $(RTL): $(ECO_SOURCE)/applied ;
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
 
+# Bench runs beyond the sign-off's limit of twelve: the grade's second backpressure seed,
+# which the ECO bench dropped, and more seeds of the flagged random backpressure. The seed
+# changes only the timing of the write stream, the detections and TREADY, so every run
+# checks against the same cases.
+ECO_BENCH_RUNS := backpressure:2 backpressure_flag:2 backpressure_flag:3 backpressure_flag:4 \
+                  backpressure_flag:5 backpressure_flag:6
+ECO_BENCH_FILES = SIM_BUILD=$(1) RTL_FILES="$(2)" TB_FILES=$(ECO_SOURCE)/tb/vaa_tb.sv
+
+.PHONY: check-eco-bench selftest-eco-bench
+check-eco-bench: $(ECO_SOURCE)/applied
+	$(MAKE) tb-run $(call ECO_BENCH_FILES,$(BUILD)/tb,$(RTL)) BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# The patched testbench on the unpatched RTL
+selftest-eco-bench: $(ECO_SOURCE)/applied
+	$(call expect_failure,eco_bench,$(MAKE) tb-run $(call ECO_BENCH_FILES,$(SELFTEST_DIR)/eco_bench,$(sort $(wildcard rtl/*.sv))) BENCH_RUNS=backpressure_flag:2,backpressure_flag seed 2 *plain *FAIL)
+
 $(ECO_START):
 	$(MAKE) LEVEL=$(ECO_GRADE) final
 
@@ -266,8 +282,10 @@ OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan ch
               check-grid-current check-supply check-top-metal check-views check-drop-in check-fill-timing \
               check-selftest selftest-views selftest-fill-timing
 # An ECO level also proves its routed netlist equal to the patched RTL, shows that its
-# grade's netlist is not, and holds its committed cases to those of the patched model.
-ECO_CHECKS := equivalence selftest-equivalence check-eco-cases selftest-eco-cases
+# grade's netlist is not, holds its committed cases to those of the patched model, and
+# runs the bench runs that the sign-off leaves out.
+ECO_CHECKS := equivalence selftest-equivalence check-eco-cases selftest-eco-cases check-eco-bench \
+              selftest-eco-bench
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 

@@ -43,6 +43,7 @@ step vaa140-ready-fanout make LEVEL=vaa140 check-ready-fanout
 # ECO 1: the patches applied to a copy, and the patched testbench on the patched RTL
 step eco1-source make LEVEL=vaa_eco1 eco-source
 step eco1-function signoff run signoff/vaa_eco1.toml --only lock,design,bench --out build/signoff/ci-function-vaa_eco1
+step eco1-bench-seeds make LEVEL=vaa_eco1 check-eco-bench selftest-eco-bench
 
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
