@@ -33,3 +33,7 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 020-record-four-levels,vaa140,0a780eb,"rebuilt byte for byte as release 1.2; sign-off stopped for want of memory (four side by side)",,,,,,1462251
 020-record-four-levels,vaa_eco1,82e7c67,signed off with --record in the clean clone,0.974,0.0,0.120,0,0,1441810
 020-record-four-levels,vaa140_eco1,82e7c67,signed off with --record in the clean clone,0.274,0.0,0.074,0,0,1462688
+021-release-1.3,vaa,dac9a16,release 1.3 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
+021-release-1.3,vaa140,dac9a16,release 1.3 (make signoff --release from a clean clone),0.267,0.0,0.074,0,0,1462251
+021-release-1.3,vaa_eco1,dac9a16,release 1.3 (make signoff --release from a clean clone),0.974,0.0,0.120,0,0,1441810
+021-release-1.3,vaa140_eco1,dac9a16,release 1.3 (make signoff --release from a clean clone),0.274,0.0,0.074,0,0,1462688
