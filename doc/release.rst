@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds ECO 1 to both grades. A new register, USER_CTRL (0x00C), holds
+OVERRUN_FLAG. With it set, every beat of a snapshot carries the snapshot's overrun flag
+on ``snap_tuser[7]`` in place of tag bit 7, so the DSP can drop an overrun snapshot as it
+arrives. The change is made as a functional ECO on the routed databases of release 1.2,
+as the levels ``vaa_eco1`` and ``vaa140_eco1``. The chip keeps the abstract, pin file,
+outline and supply pins, and takes new Liberty, SDCs, netlist, SPEF and GDS
+(:doc:`integration`, section ECO 1). ``vaa`` and ``vaa140`` stay as release 1.2 made
+them, and their routed DEFs rebuild byte for byte.
+
+Release 1.3 is commit ``dac9a16``. It was signed off by ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of that commit, with an empty build folder
+and only the installed tools, which rebuilt both grades and signed off all four levels
+two at a time. All four ended with SIGNOFF PASS, nothing open and every figure within
+the record, and every one of the project's own checks passed for each (run ``021``,
+``runs/021-release-1.3.rst``). The record of the ECO levels was written by run ``020``
+with ``--record``, from a clean clone of commit ``82e7c67``, and the grades keep the
+record of run ``017``. ``vaa_eco1`` meets 8.51 ns with +0.974 ns of setup and +0.120 ns
+of hold slack, ``vaa140_eco1`` meets 7.14 ns with +0.274 ns and +0.074 ns.
+
+* The RTL, model and testbench changes are patches in ``eco/eco1_overrun_flag/``, which
+  make applies to a copy in the level's build folder. The bench adds three runs with the
+  flag set (overruns provoked, writes while snapshots are in flight or beats are refused,
+  each reset alone, CTRL written as a whole word, random backpressure), and its cases are
+  those that the patched model makes (``make check-eco-cases``).
+* One edit script, ``eco/eco1_overrun_flag/edit.tcl``, changes both grades' routed
+  databases. It places 24 cells on ``vaa`` and 22 on ``vaa140`` on fill and decap sites,
+  and moves, removes or resizes no cell. The two new flops take a free ``clk_core`` leaf
+  and join a ``clk_core`` chain. The changed nets are routed with every other net's wiring
+  held, and 93 and 83 nets came out with changed wiring.
+* Each ECO level has a sign-off configuration with its grade's limits, a ``[frozen]``
+  table that holds ports, pins, pin order, outline and placement to the grade's routed
+  DEF, targets for cells added, moved, removed and resized and for nets rerouted, set from
+  a trial route, and two faults of its own.
+* ``snap_tuser[7]`` loses 0.275 ns of setup slack on ``vaa`` and 0.333 ns on ``vaa140`` at
+  the slow corner and keeps +2.041 and +0.672 ns. The block's worst setup and hold slack
+  did not fall on either grade.
+* ``make signoff`` builds and signs off the four levels, two at a time, since four
+  sign-offs side by side need more than the machine's 47 GB. An ECO level's own checks
+  also prove its routed netlist equal to the patched RTL.
+* The clock-tree check's bound of 0.5 ns over a macro's designed clock offset now rests
+  on the measured input setup and read hold of the grade (:doc:`grade_vaa140`, section
+  Bank clock offset).
+
 Release 1.2
 -----------
 
