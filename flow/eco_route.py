@@ -1,12 +1,22 @@
 #!/usr/bin/env python3
 """ECO route of a few nets, with every other net's wiring held as special wiring.
 
-eco_route.py hold PATCHED.def NETS.txt SCRATCH.def [CELLS.txt ROUTED.txt]
-eco_route.py splice PATCHED.def ROUTED_SCRATCH.def NETS.txt OUT.def
+eco_route.py hold PATCHED.def NETS.txt SCRATCH.def [CELLS.txt ROUTED.txt [STUBS.txt]]
+eco_route.py splice PATCHED.def ROUTED_SCRATCH.def NETS.txt OUT.def [STUBS.txt]
 
 CELLS.txt gives boxes around the new cells' pins (name x1 y1 x2 y2, database units). A held
 net with wiring on Metal1, Metal2 or their vias in such a box would shut in the pin, so it
-is routed too, and ROUTED.txt lists every net to route, for splice.
+is routed too, and ROUTED.txt lists every net to route, for splice. A CELLS.txt of '-'
+gives none.
+
+STUBS.txt names held nets that gain new pins and keep their wiring (net, driver, its pin and
+the pin's box, new cell, its pin and the pin's box; a line for each new pin). The scratch
+design routes a branch from the driver's pin to the new pins as a net of its own, NET__stub,
+and splice adds its wiring to the net's. The held wiring over the driver's pin is left out
+of the scratch design, so that the branch can reach the pin where the net's own via stands.
+No other net may be routed with the branches, since it would not see that wiring, so the
+branches take a round of their own, with an empty NETS.txt. Given with nets to route, the
+STUBS.txt keeps Metal2 over the new pins free for that round.
 """
 import collections
 import os
@@ -563,7 +573,7 @@ def technology():
     return Technology(os.path.join(os.environ["FLOW_HOME"], TECH_LEF))
 
 
-def read_net_list(path, nets):
+def read_net_list(path, nets, empty=False):
     listed = []
     with open(path, encoding="latin-1") as names:
         for number, line in enumerate(names, 1):
@@ -574,12 +584,56 @@ def read_net_list(path, nets):
                 raise Stop(f"{path}:{number}: net {name} is not in the NETS section")
             if name not in listed:
                 listed.append(name)
-    if not listed:
+    if not listed and not empty:
         raise Stop(f"{path}: no nets")
     return listed
 
 
 # hold
+
+STUB = "__stub"
+
+
+def read_stubs(path, nets):
+    stubs = {}
+    if path is None:
+        return stubs
+    with open(path, encoding="latin-1") as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 13:
+                raise Stop(f"{path}:{number}: expected a net, a driver, its pin and box, and a new cell, "
+                           "its pin and box")
+            name, driver, driver_pin, cell, pin = words[0], words[1], words[2], words[7], words[8]
+            if name not in nets:
+                raise Stop(f"{path}:{number}: net {name} is not in the NETS section")
+            box = tuple(int(value) for value in words[3:7])
+            new_box = tuple(int(value) for value in words[9:13])
+            source = f"( {driver} {driver_pin} )"
+            if name in stubs and stubs[name][0][0] != source:
+                raise Stop(f"{path}:{number}: net {name} has another driver on an earlier line")
+            pins = stubs[name][0] if name in stubs else (source,)
+            boxes = stubs[name][2] if name in stubs else ()
+            stubs[name] = (pins + (f"( {cell} {pin} )",), box, boxes + (new_box,))
+    return stubs
+
+
+def off_pin(shapes, box):
+    """The shapes that do not touch a pin's box."""
+    left, bottom, right, top = box
+    kept = []
+    for shape in shapes:
+        if shape[0] == "box":
+            x1, y1, x2, y2 = shape[2:]
+        else:
+            x1, y1 = x2, y2 = shape[3:]
+        if x1 <= right and x2 >= left and y1 <= top and y2 >= bottom:
+            continue
+        kept.append(shape)
+    return kept
+
 
 def read_cells(path):
     boxes = []
@@ -597,7 +651,25 @@ def read_cells(path):
 PIN_LAYERS = {"Metal1", "Metal2"}
 
 
-def over_cells(shapes, boxes):
+# Boxes are binned on a coarse grid, so that a block with many new cells is searched quickly
+BIN = 20000
+
+
+def bins(x1, y1, x2, y2):
+    for column in range(x1 // BIN, x2 // BIN + 1):
+        for row in range(y1 // BIN, y2 // BIN + 1):
+            yield column, row
+
+
+def box_index(boxes):
+    index = collections.defaultdict(list)
+    for box in boxes:
+        for key in bins(*box):
+            index[key].append(box)
+    return index
+
+
+def over_cells(shapes, index):
     for shape in shapes:
         if shape[1] not in PIN_LAYERS:
             continue
@@ -605,18 +677,29 @@ def over_cells(shapes, boxes):
             x1, y1, x2, y2 = shape[2:]
         else:
             x1, y1 = x2, y2 = shape[3:]
-        for left, bottom, right, top in boxes:
-            if x1 < right and x2 > left and y1 < top and y2 > bottom:
-                return True
+        for key in bins(x1, y1, x2, y2):
+            for left, bottom, right, top in index.get(key, ()):
+                if x1 < right and x2 > left and y1 < top and y2 > bottom:
+                    return True
     return False
 
 
-def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=None):
+def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=None, stubs_path=None):
     patched = DefFile(patched_path)
     rules = Rules(technology(), patched)
     nets = {s.name: s for s in patched.statements("NETS")}
-    listed = read_net_list(list_path, nets)
-    boxes = read_cells(cells_path) if cells_path else []
+    stubs = read_stubs(stubs_path, nets)
+    listed = read_net_list(list_path, nets, empty=bool(stubs))
+    boxes = box_index(read_cells(cells_path)) if cells_path not in (None, "-") else {}
+
+    # With nets to route, the branches wait for a round of their own, and Metal2 over their
+    # new pins is kept free for them.
+    reserved = []
+    if stubs and listed:
+        reserved = [box for _, _, new_boxes in stubs.values() for box in new_boxes]
+        stubs = {}
+    if set(stubs) & set(listed):
+        raise Stop(f"{stubs_path}: a net to route keeps its wiring: {' '.join(sorted(set(stubs) & set(listed)))}")
     special_names = {s.name for s in patched.statements("SPECIALNETS")}
 
     # Held nets as special wiring
@@ -629,10 +712,17 @@ def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=Non
         net = Net(statement, rules)
         spaced = []
         shapes = regular_shapes(net, rules, spaced)
-        if boxes and over_cells(shapes, boxes):
+        if name not in stubs and boxes and over_cells(shapes, boxes):
             listed.append(name)
             counts["opened"] += 1
             continue
+        if name in stubs:
+            pins, box, _ = stubs[name]
+            for pin in pins:
+                if pin not in net.connections:
+                    raise Stop(f"{patched_path}: net {name} has no pin {pin}")
+            net.connections = [pin for pin in net.connections if pin not in pins]
+            shapes = off_pin(shapes, box)
         held_lines.extend(special_statement(net, shapes))
         counts.update(shape[0] for shape in shapes)
         counts["held"] += 1
@@ -645,13 +735,21 @@ def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=Non
             blockage_lines.append(f"    - LAYER {layer} + SPACING {spacing} "
                                   f"RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n")
 
-    # Listed nets without their wiring
+    # Listed nets without their wiring, and the branches of the stub nets
     listed_lines = []
     for name in listed:
         net = Net(nets[name], rules)
         rule = [f"+ NONDEFAULTRULE {net.rule}"] if net.rule else []
         words = [f"    - {name}"] + net.connections + net.attributes + rule + [";"]
         listed_lines.append(" ".join(words) + "\n")
+    for name, (pins, _, _) in stubs.items():
+        net = Net(nets[name], rules)
+        rule = [f"+ NONDEFAULTRULE {net.rule}"] if net.rule else []
+        words = [f"    - {name}{STUB}"] + list(pins) + net.attributes + rule + [";"]
+        listed_lines.append(" ".join(words) + "\n")
+
+    for x1, y1, x2, y2 in reserved:
+        blockage_lines.append(f"    - LAYER Metal2 RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n")
 
     # Scratch DEF: blockages and special nets grow, NETS keeps the listed nets alone
     nets_start, nets_end = patched.sections["NETS"][:2]
@@ -665,7 +763,7 @@ def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=Non
             before[end] += extra
         elif extra:
             before[nets_start] += [f"{section} {added} ;\n"] + extra + [f"END {section}\n"]
-    replaced[nets_start] = [patched.count_line("NETS", len(listed))] + listed_lines
+    replaced[nets_start] = [patched.count_line("NETS", len(listed) + len(stubs))] + listed_lines
     replaced.update((number, []) for number in range(nets_start + 1, nets_end))
     with open(scratch_path, "w", encoding="latin-1", newline="") as scratch:
         for number, line in enumerate(patched.lines):
@@ -675,7 +773,8 @@ def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=Non
           f"{counts['via']} vias, {counts['unrouted']} nets without wires), "
           f"{counts['rule']} of them on non-default rules under {len(blockage_lines)} "
           f"spaced blockages, {len(listed)} nets left to route, {counts['opened']} of them "
-          "over new cells")
+          "over new cells" + (f", and {len(stubs)} branches of held nets" if stubs else "")
+          + (f", Metal2 kept free over {len(reserved)} pins of branches to come" if reserved else ""))
     if routed_path:
         with open(routed_path, "w", encoding="latin-1") as routed:
             routed.writelines(name + "\n" for name in listed)
@@ -716,16 +815,124 @@ def other_lines(definition, nets, listed):
     return [line for number, line in enumerate(definition.lines) if number not in dropped]
 
 
-def splice(patched_path, routed_path, list_path, out_path):
+VIA_LINE = re.compile(r"^\s*NEW\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*(;?)\s*$")
+
+
+def without_repeated_vias(lines, shapes):
+    """A branch's wiring lines without the vias that the net already has in the same place.
+
+    The router reaches the driver's pin through the net's own via, and a second via on the
+    same spot leaves the extraction two nodes there, one of them without the net."""
+    vias = {(shape[1], shape[2], shape[3], shape[4]) for shape in shapes if shape[0] == "via"}
+    kept = []
+    for line in lines:
+        match = VIA_LINE.match(line)
+        if match and (match.group(1), match.group(4), int(match.group(2)), int(match.group(3))) in vias:
+            if match.group(5):
+                kept.append("      ;\n")
+            continue
+        kept.append(line)
+    return kept
+
+
+def path_nodes(line, rules):
+    """Layer and first point of a wiring line, and every point that it reaches, by layer."""
+    words = line.replace(";", " ").split()
+    while words and words[0] in ("+", "NEW", "ROUTED", "FIXED", "COVER"):
+        words.pop(0)
+    if not words:
+        return None, set()
+    layer = words[0]
+    first, nodes, previous, index = None, set(), None, 1
+    while index < len(words):
+        word = words[index]
+        if word == "(" and words[index + 3] == ")":
+            x, y = words[index + 1], words[index + 2]
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            previous = (x, y)
+            nodes.add((layer, x, y))
+            if first is None:
+                first = (layer, x, y)
+            index += 4
+        elif word == "(":
+            index = words.index(")", index) + 1
+        elif word == "RECT":
+            index = words.index(")", index) + 1
+        elif word in rules.vias and previous is not None:
+            layer = rules.other_layer(word, layer)
+            nodes.add((layer,) + previous)
+            index += 1
+        else:
+            index += 1
+    return first, nodes
+
+
+def joined_order(wiring, added, rules, name, pin_box):
+    """The branch's wiring lines in an order in which each starts on a point already drawn.
+
+    A wiring line that starts nowhere on the net begins a tree of its own, and the
+    extraction then leaves that part apart from the driver. A branch may also start on the
+    driver's pin (pin_box, on Metal1), where it joins the net through the pin. A line of one
+    segment may be drawn the other way round, and a lone via from its other layer. Patches
+    (RECT) join nothing and come last."""
+    left, bottom, right, top = pin_box
+
+    def on_pin(start):
+        return start is not None and start[0] == "Metal1" and left <= start[1] <= right and bottom <= start[2] <= top
+
+    nodes = set()
+    for line in wiring:
+        nodes |= path_nodes(line, rules)[1]
+    closing = ";" in added[-1] if added else False
+    remaining = [line.replace(";", "").rstrip() + "\n" for line in added if line.replace(";", "").strip()]
+    patches = [line for line in remaining if "RECT" in line.split()]
+    remaining = [line for line in remaining if line not in patches]
+    ordered = []
+    while remaining:
+        for line in remaining:
+            start, reached = path_nodes(line, rules)
+            choice = line if start in nodes or on_pin(start) else None
+            # TAPER or TAPERRULE NAME may stand between the layer and the first point
+            words = line.split()
+            first = words.index("(") if "(" in words else len(words)
+            taper = " ".join(words[2:first] + [""])
+            words = words[:2] + words[first:]
+            if choice is None and len(words) == 7 and words[6] in rules.vias:
+                other = rules.other_layer(words[6], words[1])
+                if (other, int(words[3]), int(words[4])) in nodes:
+                    choice = f"      NEW {other} {taper}( {words[3]} {words[4]} ) {words[6]}\n"
+            if choice is None and len(words) == 10 and words[6] == "(":
+                x1, y1 = int(words[3]), int(words[4])
+                x2 = x1 if words[7] == "*" else int(words[7])
+                y2 = y1 if words[8] == "*" else int(words[8])
+                if (words[1], x2, y2) in nodes:
+                    choice = f"      NEW {words[1]} {taper}( {x2} {y2} ) ( {x1} {y1} )\n"
+            if choice is not None:
+                ordered.append(choice)
+                nodes |= reached
+                remaining.remove(line)
+                break
+        else:
+            raise Stop(f"the branch of {name} does not join the net's wiring: {remaining[0].strip()}")
+    ordered += patches
+    if closing and ordered:
+        ordered[-1] = ordered[-1].rstrip() + " ;\n"
+    return ordered
+
+
+def splice(patched_path, routed_path, list_path, out_path, stubs_path=None):
     patched = DefFile(patched_path)
     routed = DefFile(routed_path)
     rules = Rules(technology(), patched)
     nets = {s.name: s for s in patched.statements("NETS")}
-    listed = read_net_list(list_path, nets)
+    stubs = read_stubs(stubs_path, nets)
+    listed = read_net_list(list_path, nets, empty=bool(stubs))
 
-    # The router's output: only the listed nets are regular, and nothing else moved
+    # The router's output: only the listed nets and the branches are regular, and nothing
+    # else moved
     routed_nets = {s.name: s for s in routed.statements("NETS")}
-    extra = sorted(set(routed_nets) - set(listed))
+    extra = sorted(set(routed_nets) - set(listed) - {name + STUB for name in stubs})
     if extra:
         raise Stop(f"{routed_path}: regular nets that were not to be routed: "
                    f"{' '.join(extra[:10])}")
@@ -740,9 +947,14 @@ def splice(patched_path, routed_path, list_path, out_path):
             raise Stop(f"{routed_path}: held net {name} is missing")
         held = Net(statement, rules)
         kept = Net(routed_special[name], rules, special=True)
+        shapes = regular_shapes(held, rules)
+        if name in stubs:
+            pins, box, _ = stubs[name]
+            held.connections = [pin for pin in held.connections if pin not in pins]
+            shapes = off_pin(shapes, box)
         if sorted(held.connections) != sorted(kept.connections):
             raise Stop(f"{routed_path}: held net {name} has other connections")
-        if metal(held_shapes(regular_shapes(held, rules))) != metal(special_shapes(kept, rules)):
+        if metal(held_shapes(shapes)) != metal(special_shapes(kept, rules)):
             moved.append(name)
     if moved:
         raise Stop(f"{routed_path}: the wiring of {len(moved)} held nets changed: "
@@ -764,6 +976,27 @@ def splice(patched_path, routed_path, list_path, out_path):
             header[-1] = re.sub(r"\s*;(\s*)$", r"\1", header[-1])
         replaced[nets[name].first] = (nets[name].last, header + wiring)
 
+    # Stub nets: PATCHED.def's lines with their wiring, then the branch's wiring
+    for name, (pins, _, _) in stubs.items():
+        net = Net(nets[name], rules)
+        branch_name = name + STUB
+        branch = Net(routed_nets[branch_name], rules) if branch_name in routed_nets else None
+        if branch is None or not regular_shapes(branch, rules):
+            raise Stop(f"{routed_path}: the branch of {name} is left unrouted")
+        if sorted(branch.connections) != sorted(pins) or branch.rule != net.rule:
+            raise Stop(f"{routed_path}: the branch of {name} has other connections or another rule")
+        if not net.wiring:
+            raise Stop(f"{patched_path}: net {name} keeps no wiring to add a branch to")
+        header, wiring = split_lines(net, "patched")
+        _, added = split_lines(branch, "routed")
+        wiring = list(wiring)
+        wiring[-1] = re.sub(r"\s*;(\s*)$", r"\1", wiring[-1])
+        added = list(added)
+        added[0] = re.sub(r"\+\s*(ROUTED|FIXED|COVER)\b", "NEW", added[0], count=1)
+        added = without_repeated_vias(added, regular_shapes(net, rules))
+        added = joined_order(wiring, added, rules, name, stubs[name][1])
+        replaced[nets[name].first] = (nets[name].last, list(header) + wiring + added)
+
     out, number = [], 0
     while number < len(patched.lines):
         if number in replaced:
@@ -775,7 +1008,7 @@ def splice(patched_path, routed_path, list_path, out_path):
             number += 1
     with open(out_path, "w", encoding="latin-1", newline="") as result:
         result.writelines(out)
-    compare(patched, nets, listed, rules, out_path)
+    compare(patched, nets, listed + list(stubs), rules, out_path)
 
 
 def compare(patched, nets, listed, rules, out_path):
@@ -800,9 +1033,9 @@ def compare(patched, nets, listed, rules, out_path):
 
 def main():
     try:
-        if len(sys.argv) in (5, 7) and sys.argv[1] == "hold":
+        if len(sys.argv) in (5, 7, 8) and sys.argv[1] == "hold":
             hold(*sys.argv[2:])
-        elif len(sys.argv) == 6 and sys.argv[1] == "splice":
+        elif len(sys.argv) in (6, 7) and sys.argv[1] == "splice":
             splice(*sys.argv[2:])
         else:
             sys.exit(__doc__.split("\n", 2)[2].rstrip())
