@@ -4,6 +4,8 @@
 # vaa140 at 140 MHz. LEVEL picks one, and flow/levels/ holds what differs between them.
 # vaa_eco1 and vaa140_eco1 are ECO 1 on each grade's routed database: its RTL, model and
 # testbench changes are patches in eco/, applied to a copy in the level's build folder.
+# vaa_eco2 and vaa140_eco2 are ECO 2, spare cells added to the routed database of each ECO 1
+# level, with ECO 1's patches and no change of function.
 #
 # A stage reruns only when the content of its inputs changes. Each stage has a key file
 # that holds a checksum of its inputs and of the tool versions, and the key is rewritten
@@ -15,7 +17,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 GRADES := vaa vaa140
-ECO_LEVELS := vaa_eco1 vaa140_eco1
+ECO1_LEVELS := vaa_eco1 vaa140_eco1
+ECO2_LEVELS := vaa_eco2 vaa140_eco2
+ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS)
 LEVELS := $(GRADES) $(ECO_LEVELS)
 LEVEL ?= vaa
 include flow/levels/$(LEVEL).mk
@@ -30,6 +34,9 @@ SIGNOFF_DIR := build/signoff/$(LEVEL)
 RTL := $(sort $(wildcard rtl/*.sv))
 ifdef ECO
 ECO_DIR := eco/$(ECO)
+ECO_PATCH_DIR ?= $(ECO_DIR)
+ECO_BASE ?= $(ECO_GRADE)
+ECO_FINISH ?= flow/eco_finish.tcl
 ECO_SOURCE := $(BUILD)/source
 RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 endif
@@ -128,7 +135,7 @@ endif
 # built first if it is missing, and the changed nets are routed with every other net's
 # wiring held. From route.odb on, the stages are those of a grade.
 ifdef ECO
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 
 $(ECO_SOURCE)/inputs.key: force
 	$(call content_key,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/vaa_tb.sv $(sort $(wildcard model/*.py)))
@@ -140,19 +147,19 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.key
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-# The ECO's testbench reads its cases from $(ECO_DIR)/cases, as committed. The check makes
-# them again from the patched model and compares.
+# The ECO's testbench reads its cases from the patches' folder, as committed. The check
+# makes them again from the patched model and compares.
 .PHONY: check-eco-cases
 check-eco-cases: $(ECO_SOURCE)/applied
 	$(PYTHON_EXE) $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/cases > $(ECO_SOURCE)/gen_cases.log
-	diff -r $(ECO_SOURCE)/cases $(ECO_DIR)/cases
+	diff -r $(ECO_SOURCE)/cases $(ECO_PATCH_DIR)/cases
 	@echo "ECO cases: the committed cases are those that the patched model makes"
 
 # The committed cases with one expected beat changed
 .PHONY: selftest-eco-cases
 selftest-eco-cases: check-eco-cases
 	rm -rf $(SELFTEST_DIR)/eco_cases && mkdir -p $(SELFTEST_DIR)
-	cp -r $(ECO_DIR)/cases $(SELFTEST_DIR)/eco_cases
+	cp -r $(ECO_PATCH_DIR)/cases $(SELFTEST_DIR)/eco_cases
 	sed -i '$$s/^\(.\)/f/' $(SELFTEST_DIR)/eco_cases/overrun_flag.hex
 	$(call expect_failure,eco_cases,diff -r $(ECO_SOURCE)/cases $(SELFTEST_DIR)/eco_cases,^> f)
 
@@ -178,35 +185,58 @@ selftest-eco-bench: $(ECO_SOURCE)/applied
 	$(call expect_failure,eco_bench,$(MAKE) tb-run $(call ECO_BENCH_FILES,$(SELFTEST_DIR)/eco_bench,$(sort $(wildcard rtl/*.sv))) BENCH_RUNS=backpressure_flag:2,backpressure_flag seed 2 *plain *FAIL)
 
 $(ECO_START):
-	$(MAKE) LEVEL=$(ECO_GRADE) final
+	$(MAKE) LEVEL=$(ECO_BASE) final
 
 $(FLOW_DIR)/eco_edit.key: $(ECO_START) force
-	$(call content_key,$(ECO_START) $(FUNC_SDC) $(LAYOUT_SETUP) $(ECO_DIR)/edit.tcl)
+	$(call content_key,$(ECO_START) $(FUNC_SDC) $(LAYOUT_SETUP) $(ECO_DIR)/edit.tcl $(ECO_EDIT_FILES))
 
 $(FLOW_DIR)/eco_edit.odb: $(FLOW_DIR)/eco_edit.key
 	ECO_START=$(ECO_START) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(ECO_DIR)/edit.tcl 2>&1 | tee $(FLOW_DIR)/eco_edit.log
 
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/eco_edit.odb force
-	$(call content_key,$(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/eco_cells.txt \
+	$(call content_key,$(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/eco_cells.txt $(ECO_STUBS) \
 	    flow/eco_route.py flow/eco_route.tcl \
-	    flow/eco_finish.tcl flow/fill_cells.tcl $(LAYOUT_SETUP))
+	    $(ECO_FINISH) flow/fill_cells.tcl $(LAYOUT_SETUP))
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	$(PYTHON_EXE) flow/eco_route.py hold $(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_nets.txt \
-	    $(FLOW_DIR)/eco_scratch.def $(FLOW_DIR)/eco_cells.txt $(FLOW_DIR)/eco_routed_nets.txt 2>&1 | tee $(FLOW_DIR)/eco_route.log
+	    $(FLOW_DIR)/eco_scratch.def $(FLOW_DIR)/eco_cells.txt $(FLOW_DIR)/eco_routed_nets.txt $(ECO_STUBS) 2>&1 | tee $(FLOW_DIR)/eco_route.log
 	ECO_ROUTE_INPUT=$(FLOW_DIR)/eco_scratch.def ECO_ROUTE_OUTPUT=$(FLOW_DIR)/eco_scratch_routed.def \
 	    ECO_ROUTE_REPORTS=$(FLOW_DIR) $(LAYOUT) flow/eco_route.tcl 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
 	$(PYTHON_EXE) flow/eco_route.py splice $(FLOW_DIR)/eco_edit.def $(FLOW_DIR)/eco_scratch_routed.def \
 	    $(FLOW_DIR)/eco_routed_nets.txt $(FLOW_DIR)/eco_routed.def 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
-	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+ifdef ECO_STUBS
+	$(call eco_branches,$(FLOW_DIR)/eco_routed.def,$(FLOW_DIR)/eco_branched.def)
+	mv $(FLOW_DIR)/eco_branched.def $(FLOW_DIR)/eco_routed.def
+endif
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(ECO_FINISH) 2>&1 | tee $(FLOW_DIR)/route.log
+
+# Branches of held nets, routed in a round of their own with every other net held
+define eco_branches
+	mkdir -p $(FLOW_DIR)/branches && : > $(FLOW_DIR)/eco_no_nets.txt
+	$(PYTHON_EXE) flow/eco_route.py hold $(1) $(FLOW_DIR)/eco_no_nets.txt $(FLOW_DIR)/eco_branch_scratch.def - \
+	    $(FLOW_DIR)/eco_branch_nets.txt $(ECO_STUBS) 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
+	ECO_ROUTE_INPUT=$(FLOW_DIR)/eco_branch_scratch.def ECO_ROUTE_OUTPUT=$(FLOW_DIR)/eco_branch_routed.def \
+	    ECO_ROUTE_REPORTS=$(FLOW_DIR)/branches $(LAYOUT) flow/eco_route.tcl 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
+	$(PYTHON_EXE) flow/eco_route.py splice $(1) $(FLOW_DIR)/eco_branch_routed.def \
+	    $(FLOW_DIR)/eco_no_nets.txt $(2) $(ECO_STUBS) 2>&1 | tee -a $(FLOW_DIR)/eco_route.log
+endef
 endif
 
 # Parasitics are extracted from the DEF in a session of their own
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_extract.key
 	EXTRACT_DEF=$(FLOW_DIR)/route.def EXTRACT_SPEF=$@ EXTRACT_FAST_SPEF=$(FLOW_DIR)/route_fast.spef $(LAYOUT) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/route_extract.log
 
+# A level that must change no cell (ECO_REPAIR = no) takes its routed database to the final
+# stage as it is. Its timing with the fill is judged by fill-timing.
+ifeq ($(ECO_REPAIR),no)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
+	cp $(FLOW_DIR)/route.odb $@
+	echo "ECO: no repair at this level, the routed database passes through unchanged" | tee $(FLOW_DIR)/eco.log
+else
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+endif
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
@@ -272,9 +302,9 @@ selftest-fill-timing: $(FLOW_DIR)/fill_timing.txt
 include flow/views.mk
 
 # Sign-off of the routed block, from a clean build
-# The grades are rebuilt first, since each ECO level starts from its grade's database. Then
-# the levels run two at a time, each with its whole sign-off and then the project's own
-# checks. Four sign-offs side by side need more than the machine's 47 GB, and the kernel
+# The grades are rebuilt first, since each ECO 1 level starts from its grade's database.
+# Then the levels run two at a time, each with its whole sign-off and then the project's own
+# checks, the ECO 2 levels last, since each starts from an ECO 1 level's database. Four sign-offs side by side need more than the machine's 47 GB, and the kernel
 # stopped all four. Every part runs even when an earlier one fails, and the target fails
 # if any did. Power and drop run again at the typical and fast corners for the supply
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -283,7 +313,8 @@ OWN_CHECKS := check-floorplan check-reset-fanin check-ready-fanout check-scan ch
               check-selftest selftest-views selftest-fill-timing
 # An ECO level also proves its routed netlist equal to the patched RTL, shows that its
 # grade's netlist is not, holds its committed cases to those of the patched model, and
-# runs the bench runs that the sign-off leaves out.
+# runs the bench runs that the sign-off leaves out. A level may add checks of its own
+# (LEVEL_CHECKS), such as the spare check of ECO 2.
 ECO_CHECKS := equivalence selftest-equivalence check-eco-cases selftest-eco-cases check-eco-bench \
               selftest-eco-bench
 
@@ -292,7 +323,8 @@ ECO_CHECKS := equivalence selftest-equivalence check-eco-cases selftest-eco-case
 signoff:
 	status=0; \
 	$(MAKE) -k -j2 $(addprefix rebuild-,$(GRADES)) || status=1; \
-	$(MAKE) -k -j2 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -k -j2 $(addprefix signoff-,$(GRADES) $(ECO1_LEVELS)) || status=1; \
+	$(MAKE) -k -j2 $(addprefix signoff-,$(ECO2_LEVELS)) || status=1; \
 	exit $$status
 
 $(addprefix rebuild-,$(LEVELS)):
@@ -313,7 +345,7 @@ signoff-level:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j2 supply-corners || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(if $(ECO),$(ECO_CHECKS)) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(if $(ECO),$(ECO_CHECKS)) $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
 # Pictures of the stages
@@ -328,6 +360,13 @@ readme-picture: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final_small.png PICTURE_WIDTH=800 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_small.log 2>&1
 	convert $(FLOW_DIR)/final_small.png -colors 64 PNG8:runs/$(LEVEL)_routed.png
+
+# The integration notes' picture of the spare clusters of an ECO 2 level, in 64 colours
+.PHONY: spare-picture
+spare-picture: $(FLOW_DIR)/final.gds $(VIEW_DIR)/spares.txt
+	$(PYTHON_EXE) $(ECO_DIR)/picture.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(VIEW_DIR)/spares.txt \
+	    $(FLOW_DIR)/spares.png 1200
+	convert $(FLOW_DIR)/spares.png -colors 64 PNG8:runs/$(LEVEL)_spares.png
 
 # Project checks, protocol models and the CI entry point
 include checks/checks.mk
