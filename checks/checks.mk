@@ -213,6 +213,27 @@ selftest-drop-in:
 	  $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
 	$(call expect_failure,drop_in,$(DROP_IN_CHECK) --lef $(SELFTEST_DIR)/drop_in.lef --pins $(DROP_IN_PINS),FAIL  pin cw_data\[7\]: Metal2 RECT)
 
+# Spare cells
+# The clusters of the spare-cell ECO against their plan, in the level's routed layout
+SPARE_CHECK = timeout 600 $(CHECK_PYTHON) checks/spare_check.py --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+SPARE_BAD = $(SELFTEST_DIR)/spare
+
+.PHONY: check-spare selftest-spare
+
+check-spare:
+	$(SPARE_CHECK) --def $(CHECK_LAYOUT)
+
+# Copies of the layout with one spare input open, one spare flop clocked from the net on an
+# SRAM's clock pin, and one cluster short of an xor2
+selftest-spare:
+	@mkdir -p $(SPARE_BAD)
+	$(CHECK_PYTHON) checks/make_bad_inputs.py untie $(CHECK_LAYOUT) $(SPARE_BAD)/open_input.def spare_c07_nand2_2 B
+	$(CHECK_PYTHON) checks/make_bad_inputs.py sram-clock $(CHECK_LAYOUT) $(SPARE_BAD)/sram_clock.def spare_c07_flop_1
+	$(CHECK_PYTHON) checks/make_bad_inputs.py remove $(CHECK_LAYOUT) $(SPARE_BAD)/short_kind.def spare_c07_xor2_2
+	$(call expect_failure,spare_open_input,$(SPARE_CHECK) --def $(SPARE_BAD)/open_input.def,FAIL  ties: spare_c07_nand2_2 B is open)
+	$(call expect_failure,spare_sram_clock,$(SPARE_CHECK) --def $(SPARE_BAD)/sram_clock.def,FAIL  clock: spare_c07_flop_1 CLK is on .*an SRAM branch)
+	$(call expect_failure,spare_short_kind,$(SPARE_CHECK) --def $(SPARE_BAD)/short_kind.def,FAIL  names and counts: c07 has 1 xor2. not 2)
+
 # Hand-off views
 # The text views as committed, read back against the routed block and into an empty top.
 # They need the netlist and SPEF of 'make views'. Every run times afresh, so that no table

@@ -116,20 +116,33 @@ dict for {clock period} $periods {
         }
     }
 
-    # The skew leaves out the designed macros. Their offset is no skew, and the read of
-    # the latencies by query must agree with the report over every sink first.
+    # Spare flops of a spare-cell ECO, which no path reaches and whose insertion delays the
+    # spare list states for the fix that will use one
+    set spares {}
+    foreach sink $sinks {
+        if {[string match spare_* [get_full_name $sink]]} { lappend spares [get_full_name $sink] }
+    }
+
+    # The skew leaves out the designed macros and the spare flops. A macro's offset is no
+    # skew, and a spare flop is timed by the fix that uses it. The read of the latencies by
+    # query must agree with the report over every sink first.
     set skew_note ""
-    if {[dict size $designed]} {
+    if {[dict size $designed] || [llength $spares]} {
         set late -1e9
         set early 1e9
         set kept_late -1e9
         set kept_early 1e9
+        set spare_late -1e9
+        set spare_early 1e9
         foreach sink $sinks {
             set max [get_property $sink arrival_max_rise]
             set min [get_property $sink arrival_min_rise]
             set late [expr {max($late, $max)}]
             set early [expr {min($early, $min)}]
-            if {![dict exists $designed [get_full_name $sink]]} {
+            if {[get_full_name $sink] in $spares} {
+                set spare_late [expr {max($spare_late, $max)}]
+                set spare_early [expr {min($spare_early, $min)}]
+            } elseif {![dict exists $designed [get_full_name $sink]]} {
                 set kept_late [expr {max($kept_late, $max)}]
                 set kept_early [expr {min($kept_early, $min)}]
             }
@@ -141,7 +154,13 @@ dict for {clock period} $periods {
             continue
         }
         set skew [expr {$kept_late - $kept_early}]
-        set skew_note [format " without %d macros of designed offset" [dict size $designed]]
+        set left_out {}
+        if {[dict size $designed]} { lappend left_out "[dict size $designed] macros of designed offset" }
+        if {[llength $spares]} { lappend left_out "[llength $spares] spare flops" }
+        set skew_note " without [join $left_out { and }]"
+        if {[llength $spares]} {
+            puts [format "clock %s: %d spare flops arrive from %.3f to %.3f ns" $clock [llength $spares] $spare_early $spare_late]
+        }
     }
 
     set verdict pass

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Copies of a netlist, of the RTL, of a density report or of the layout settings with one
-# planted fault, for the checks' self-test
+# Copies of a netlist, of the RTL, of a density report, of the layout settings or of a
+# routed layout with one planted fault, for the checks' self-test
 
 import re
 import shutil
@@ -9,6 +9,8 @@ import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 import design
+
+SRAM_CLOCK_PIN = "A_CLK"
 
 
 def swap_scan_inputs(netlist, output):
@@ -118,6 +120,83 @@ def early_macro(settings, output, macros):
     print(f"{output}: {macros} now has a designed early clock of {offsets[macros]:g} ns")
 
 
+def def_section(text, section):
+    """Start and end of the body of a DEF section"""
+    header = re.search(rf"^{section} (\d+) ;\n", text, re.M)
+    end = text.find(f"\nEND {section}\n", header.end() - 1) if header else -1
+    if end < 0:
+        raise design.CheckError(f"the layout has no {section} section")
+    return header, end + 1
+
+
+def net_statements(text):
+    """The layout's text around its NETS section, and the section split into statements"""
+    header, end = def_section(text, "NETS")
+    return text[:header.end()], text[header.end():end].split(";"), text[end:]
+
+
+def connection(instance, pin):
+    return re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)\s*")
+
+
+def take_pin(statements, instance, pin):
+    """Takes one pin off its net and gives the net's index"""
+    pattern = connection(instance, pin)
+    found = [index for index, statement in enumerate(statements) if pattern.search(statement)]
+    if len(found) != 1:
+        raise design.CheckError(f"{instance} {pin} is on {len(found)} nets")
+    statements[found[0]] = pattern.sub("", statements[found[0]], count=1)
+    return found[0]
+
+
+def untie_input(layout, output, instance, pin):
+    """One spare input taken off its tie net"""
+    head, statements, tail = net_statements(design.read_text(layout))
+    net = statements[take_pin(statements, instance, pin)].split()[1]
+    Path(output).write_text(head + ";".join(statements) + tail)
+    print(f"{output}: {instance} {pin} taken off {net}")
+
+
+def clock_from_sram_branch(layout, output, flop):
+    """One spare flop clocked from the net on an SRAM's clock pin, that of an early branch
+    buffer where the grade has one"""
+    text = design.read_text(layout)
+    header, end = def_section(text, "COMPONENTS")
+    srams = set(re.findall(r"^\s*- (\S+) RM_IHPSG13_", text[header.end():end], re.M))
+    head, statements, tail = net_statements(text)
+    candidates = []
+    for index, statement in enumerate(statements):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        clocked = [instance for instance, pin in pins if instance in srams and pin == SRAM_CLOCK_PIN]
+        if clocked:
+            early = any(instance.startswith("macro_clock_") for instance, _ in pins)
+            sram = clocked[0].replace("\\", "")
+            candidates.append((not early, sram != "u_staging.u_sram.u_macro", index, sram))
+    if not candidates:
+        raise design.CheckError(f"no net of {layout} reaches an SRAM's {SRAM_CLOCK_PIN}")
+    *_, index, sram = min(candidates)
+    take_pin(statements, flop, "CLK")
+    name = re.match(r"\s*- \S+", statements[index])
+    statements[index] = statements[index][:name.end()] + f" ( {flop} CLK )" + statements[index][name.end():]
+    Path(output).write_text(head + ";".join(statements) + tail)
+    print(f"{output}: {flop} CLK moved to {statements[index].split()[1]}, which clocks {sram}")
+
+
+def remove_cell(layout, output, instance):
+    """One cell taken out of the components and off every net"""
+    text = design.read_text(layout)
+    header, end = def_section(text, "COMPONENTS")
+    body, count = re.subn(r"^\s*- " + re.escape(instance) + r" [^;]*;\n", "", text[header.end():end], flags=re.M)
+    if count != 1:
+        raise design.CheckError(f"{layout} places {instance} {count} times")
+    components = int(header.group(1)) - 1
+    text = text[:header.start()] + f"COMPONENTS {components} ;\n" + body + text[end:]
+    header, end = def_section(text, "NETS")
+    nets = re.sub(r"\(\s*" + re.escape(instance) + r"\s+\S+\s*\)\s*", "", text[header.end():end])
+    Path(output).write_text(text[:header.end()] + nets + text[end:])
+    print(f"{output}: {instance} removed, {components} components")
+
+
 if __name__ == "__main__":
     try:
         if sys.argv[1] == "scan":
@@ -132,10 +211,17 @@ if __name__ == "__main__":
             density_marker(*sys.argv[2:5])
         elif sys.argv[1] == "offset":
             early_macro(*sys.argv[2:5])
+        elif sys.argv[1] == "untie":
+            untie_input(*sys.argv[2:6])
+        elif sys.argv[1] == "sram-clock":
+            clock_from_sram_branch(*sys.argv[2:5])
+        elif sys.argv[1] == "remove":
+            remove_cell(*sys.argv[2:5])
         else:
             raise design.CheckError(f"no fault named {sys.argv[1]}")
     except (design.CheckError, IndexError, TypeError, StopIteration) as error:
         print(f"bad inputs: {error}")
         print("usage: make_bad_inputs.py scan NETLIST OUT | reset NETLIST OUT LIBERTY LEF... | ready NETLIST OUT | "
-              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE | offset SETTINGS OUT MACROS")
+              "rtl RTL_DIR OUT_DIR | density REPORT OUT RULE | offset SETTINGS OUT MACROS | "
+              "untie DEF OUT CELL PIN | sram-clock DEF OUT FLOP | remove DEF OUT CELL")
         sys.exit(1)
