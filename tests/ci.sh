@@ -45,6 +45,12 @@ step eco1-source make LEVEL=vaa_eco1 eco-source
 step eco1-function signoff run signoff/vaa_eco1.toml --only lock,design,bench --out build/signoff/ci-function-vaa_eco1
 step eco1-bench-seeds make LEVEL=vaa_eco1 check-eco-bench selftest-eco-bench
 
+# Constraints of every ECO level on its synthesized netlist, since CI places none of them
+for level in vaa_eco1 vaa140_eco1 vaa_eco2 vaa140_eco2; do
+    step $level-synthesis make LEVEL=$level synth
+    step $level-early signoff run signoff/$level.toml --early build/$level/synth/vaa_top.v --out build/signoff/ci-early-$level
+done
+
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
 fi
