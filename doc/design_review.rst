@@ -6,9 +6,15 @@ hand-off sheet and working concrete cases through it. Each finding below
 was shown with a failing case. The plan was changed as stated, and the last
 column names the test or run that shows the fix holds. Bench runs are
 named by their ``+test=`` plusarg (``tb/vaa_tb.sv``). A second round of
-cases came from a later reading of the plan (S1 to S3). The plan of the
+cases came from a later reading of the plan (L1 to L3). The plan of the
 140 MHz grade was read in the same way before its first layout (G1 to G3),
-and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
+the plan of ECO 1 before its first edit of a routed database (E1 to E5),
+and the plan of the spare cells of ECO 2 before their first insertion
+(S1 to S5). For ECO 2 the reading worked through the insertion into both
+grades' ECO 1 databases and its sign-off, and through later metal-only
+fixes that use the spares: a register's reset value from 0 to 1, a gate on
+a south-edge output, one register bit far from the west edge, and a fix in
+the APB logic.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +88,7 @@ and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
      - Software clears RUN after beat 3 and writes a coefficient, so the
        rest of the snapshot uses a mixed matrix.
      - serious
-     - Coefficient access needs RUN = 0 and IDLE = 1 (see S2).
+     - Coefficient access needs RUN = 0 and IDLE = 1 (see L2).
      - ``coef`` run
    * - R9
      - A detection read in a half's idle gap is flagged although its data
@@ -148,7 +154,7 @@ and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
      - minor
      - Added to the estimate.
      - first synthesis count by unit in runs/
-   * - S1
+   * - L1
      - A core reset ends after word 500 of a half. A count that only
        restarts at a complete half stays misaligned on every later pass,
        so every detection of that half is flagged.
@@ -156,7 +162,7 @@ and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
      - A new pass starts whenever the writer enters a half from the other
        one, so the count recovers at the next entry.
      - ``overrun`` run (reset in mid-half, then full passes)
-   * - S2
+   * - L2
      - With RUN = 1 and nothing pending, IDLE is 1 and coefficient writes
        are accepted. A detection then arrives and its snapshot uses a mix
        of old and new coefficients.
@@ -164,7 +170,7 @@ and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
      - Coefficient access needs RUN = 0 and IDLE = 1. IDLE is low from a
        snapshot's first staging read until its last beat is taken.
      - ``coef`` run (RUN = 1 with IDLE = 1 is refused)
-   * - S3
+   * - L3
      - A detection waits at the port while its half is rewritten. Stamped
        on acceptance, it carries the new generation and is read while the
        half is complete, so the stale snapshot goes out unflagged.
@@ -270,3 +276,60 @@ and the plan of ECO 1 before its first edit of a routed database (E1 to E5).
      - The flag is a register of its own, USER_CTRL at 0x00C.
      - the second part of the ``overrun_flag`` run (CTRL written as a
        whole word, RUN 0 then 1, with the flag set)
+   * - S1
+     - Cluster 7's flop joins a clock leaf with five sinks. The leaf keeps
+       the name that the tree gave it, so ``spare*`` does not match it,
+       and the frozen netlist and clock-tree keeps report it as changed at
+       every cluster.
+     - serious
+     - Each cluster's flops hang on a leaf of their own, driven by a
+       ``spare_`` clock buffer that joins a tree net. The frozen check
+       files the new pin of that tree net under the spare cell, so
+       ``except = ["spare*"]`` alone passes, and the spare list names the
+       net that each clock buffer joins.
+     - the frozen check of both ECO 2 levels (run 022), and the spare list
+   * - S2
+     - In ``vaa140`` the buffer of a bank's early branch drives one SRAM
+       clock pin, so it is the nearest leaf with room for the channel's
+       cluster. The bank read keeps about 20 ps over its offset, and 10 to
+       20 fF of spare pins and stub take it. A fix that used such a flop
+       would also be clocked about 0.5 ns early.
+     - serious
+     - A spare clock buffer joins only a tree net above the leaves whose
+       sinks are clock buffers or clock gates, none of them an early
+       branch or an SRAM, and which reaches the port through buffers
+       alone. The spare list gives each flop's insertion delay.
+     - the spare check (it fails on a flop moved to an SRAM branch), the
+       clock-tree check with its offsets, and the sign-off's timing of
+       ``vaa140_eco2``
+   * - S3
+     - In the rotator the free sites are short runs of fill that end at
+       decap cells. A spare NAND2 on the fill site next to a decap cell
+       abuts it, and the kit's DRC fails, with no waiver on IHP. Decap made
+       again after the route can meet the spares the same way.
+     - serious
+     - A spare never abuts a decap cell: one that it would touch goes too.
+       Decap is made again only in an 8-site fill cell with fill on both
+       sides, as in the route stage.
+     - the DRC of both ECO 2 levels, and the run record's count of decap
+       taken out
+   * - S4
+     - A cluster of 27 cells with seven or more tie cells covers about
+       400 um2, which a 20 um square cannot hold at the block's density.
+       About 40 clusters come to 2 to 3% of the standard-cell area, not 1
+       to 2%, and a square grid at 200 um leaves the centre of each square
+       200 um from every cluster.
+     - serious
+     - A staggered grid (rows 150 um apart, points 300 um apart, offset by
+       half a step), cells within 40 um, and the share from the counted
+       cells: 53 clusters of 455.4 um2, 3.5% of ``vaa_eco1``'s logic area.
+       The reach is 150 um over the open rows and 240 um at most.
+     - the spare check's counts, span and reach
+   * - S5
+     - A fix adds a register bit that gates the staging SRAM's write
+       enable. The SRAM's input hold needs up to about 1 ns of padding, and
+       a cluster's two buffers and spare inverters cannot give it and
+       still leave the fix's own gates.
+     - minor
+     - Two delay cells of the kind that hold repair uses in every cluster.
+     - the spare check's counts per kind

@@ -552,3 +552,211 @@ the LEF's DC current limits (1 mA per um on Metal1, 2 on Metal5, 15 on TopMetal1
 Sign-off measures the drop on the routed layout with the workload's activity, and these
 estimates do not replace it. On the routed block with four lanes it measured 0.054% at
 the slow corner (0.585 mV), fed at the supply pins (Supply pins above, run ``014``).
+
+Spare cells (ECO 2)
+-------------------
+
+Release 1.4 adds clusters of spare cells to the routed databases of ``vaa_eco1`` and
+``vaa140_eco1``, so that a fault found after the chip's tape-out can be mended in the
+metal layers alone. The spares change no function and move no cell of release 1.3.
+``eco/eco2_spare_cells/edit.tcl`` inserts them on the database that ``make`` rebuilds, the
+same script for both grades.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Clusters stand on a staggered grid. Its rows lie 150 um apart, from 75 um above the
+core's south edge, and its points 300 um apart along a row, from 75 um in from the west
+edge, with every second row offset by 150 um. Each point is then the middle of a diamond
+of 150 um (Manhattan) around it, and the diamonds tile the core. Seven rows of eight and
+seven points give 53 clusters, against the 38 that the standard-cell area alone would
+need, because the macros leave many points without rows of their own.
+
+A point that falls on a macro, its keep-out or the mouth of a bank channel moves to the
+nearest place that is clear and where its cells fit within their span. A mouth is the
+channel's height from 50 um inside the channel to 50 um out into the spine, where about
+300 bank nets leave. A point in open rows also moves when its span has no room. The
+moves are searched in rings of 5 um. On both grades 14 points lie on a macro, a keep-out
+or a mouth, and 25 more move for room, by up to 85 um on ``vaa_eco2`` and 95 um on
+``vaa140_eco2``.
+
+Every logic cell is within 150 um of a cluster over the open rows. Along the south edge,
+where the next row of the grid would fall outside the core, and around the macros, where
+points moved, that grows to the plan's reach of 240 um (Manhattan, from a cell's centre
+to the middle of the cluster's outline). The spare check measured 222 um on ``vaa_eco2``
+and 237 um on ``vaa140_eco2``.
+
+Spare set
+~~~~~~~~~
+
+Each cluster holds the cells below. The count stands as planned and is not cut to fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - area each (um2)
+     - tied inputs
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 63.50
+     - D, SCD, SCE low, RESET_B high
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 4
+     - 7.26
+     - 1 each
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 4
+     - 7.26
+     - 2 each
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 4
+     - 7.26
+     - 2 each
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 2
+     - 9.07
+     - 3 each
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 2
+     - 9.07
+     - 3 each
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 2
+     - 18.14
+     - 3 each
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 2
+     - 14.52
+     - 2 each
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 2
+     - 14.52
+     - 1 each
+   * - delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - 16.33
+     - 1 each
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 1
+     - 5.44
+     - 1
+   * - tie low
+     - ``sg13g2_tielo``
+     - 7
+     - 7.26
+     -
+   * - tie high
+     - ``sg13g2_tiehi``
+     - 1
+     - 7.26
+     -
+   * - clock buffer
+     - ``sg13g2_buf_4``
+     - 2
+     - 14.52
+     - the first joins the clock tree
+
+The delay cells are those that the flow's hold repair uses, so a fix at an SRAM input
+can pad hold (up to about 1 ns there) and keep the cluster's gates for the fix itself.
+The 55 tied inputs of a cluster are 53 tied low and the two reset pins tied high. At the
+cells' fanout limit of 8 that takes seven tie-low cells and one tie-high cell. A cluster
+of 37 cells covers 469.9 um2, and the 53 clusters (1,961 cells) 24,906 um2: 3.7% of the
+682,338 um2 of logic cells in ``vaa_eco1`` and 3.5% of the 702,035 um2 in
+``vaa140_eco1``. Its cells stand within 40 um of each other, apart from the first clock
+buffer (Clocks below).
+
+Names begin with ``spare_``: ``spare_c07_nand2_1`` is the first NAND2 of cluster 7,
+``spare_c07_tielo_3_out`` the net of its third tie-low cell, and
+``spare_c07_clock_2_out`` the clock of its two flops. Clusters are numbered from the
+south-west corner, row by row.
+
+Placement
+~~~~~~~~~
+
+Every site that the logic leaves is fill or decap, and most fill here is a single site
+between two decap cells, so most spares need the room of a decap cell. A cell takes the
+sites of plain fill first: each decap cell that it would cover or abut costs as much as
+100 um of distance, so a place on fill anywhere in the span wins. A spare never abuts a
+decap cell, since that breaks the kit's Metal1 spacing (M1.b): a decap cell that would
+touch it goes too. Sites under the Metal1 or Metal2 of a clock net, with a micron to
+spare, are not used, because a pin there would have the router take the clock net up
+again. No cell of release 1.3 moves.
+
+After the route the freed sites take plain fill. A decap cell is made again only where an
+8-site fill cell has fill on both sides, as in the route stage, so it never abuts a
+spare. On both grades none of the freed gaps was that long (runs record 022).
+
+Clocks
+~~~~~~
+
+A spare flop takes its clock from the free-running tree of its domain, so that a
+metal-only fix that uses it needs no change to the clock tree, and so that the
+sign-off's timing does not count it as an unclocked register. Most flops of the block sit
+below clock gates, and the tree's leaves that drive flops alone are few, far apart and
+nearly all full (67 of 106 with eight sinks on ``vaa_eco1``). Each cluster therefore gets
+a leaf of its own, through two clock buffers. The first joins the net of the tree above
+the leaves whose driver is nearest the cluster and which stays within the fanout limit of
+8 with it. The second stands in the cluster and drives its two flops and nothing else. That net must reach the clock port through
+clock buffers alone, below the tree's top three levels, and feed no early SRAM branch,
+SRAM or flop. A gated leaf would clock the flop only with its gate's enable, and in
+``vaa140`` the bank reads keep only about 20 ps over their designed offset, which a few
+femtofarads on that branch would take.
+
+The first clock buffer stands next to the driver of the net that it joins, on free sites
+away from clock wiring. That net keeps its wiring and gains only a short branch from its
+driver, routed in a round of its own, so no arrival of the tree moves by more than a few
+picoseconds. The long wire runs between the two clock buffers, up to about 550 um, over
+the 400 um bound of ``vaa140`` on unbuffered wire. Its transition stops at the second
+buffer's input, since with one buffer the longest leaves reached 278 ps at the flops'
+clock pins, against the sign-off's 150 ps. The cluster nearest the APB logic (``c18``)
+takes ``pclk`` in the same way. The spare flops arrive up to a few tenths of a
+nanosecond away from the functional flops around them, so the clock-tree check leaves
+them out of the skew, and the spare list gives each flop's clock net and its insertion
+delay at both corners, so that a fix that uses one can be timed before its route.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+A spare flop's data, scan input and scan enable are tied low and its reset pin high, so
+its output is 0 from the first clock edge. The spare flops stay out of the scan chains,
+whose count and lengths do not change. A fix that uses one stitches it into the chain of
+its region by metal, next to a flop of the same clock.
+
+Routing
+~~~~~~~
+
+The tie nets and the spare leaves are routed with every other net's wiring held, by the
+ECO route of ECO 1. Nets whose Metal1 or Metal2 lay over a new pin are routed with them,
+with Metal2 over each clock buffer's input kept free. The branches of the tree nets then
+follow in a round of their own with everything else held, since the held wiring over
+their driver's pin is hidden from that round. No TopMetal1 strap or supply pin changes.
+Fill, decap in runs of fill, the GDS and the hand-off views are made again.
+
+Use in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix changes only metal and vias, so each spare is used where it stands:
+
+* a gate or buffer: cut its inputs from the tie net on Metal1 or Metal2 and join them and
+  its output to the fix's nets;
+* a flop: cut D (and RESET_B, if the register resets) from its ties and join them; its
+  clock is already there. To keep scan coverage, cut SCD and SCE from the ties and
+  stitch it into a chain by metal, next to a flop of the same clock;
+* the delay cells: pad hold where the fix shortens a path, for example in front of an
+  SRAM input;
+* an antenna violation on a new long wire: hop to a higher layer near the gate, or cut
+  the diode from its tie and join it to the net.
