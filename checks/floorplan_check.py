@@ -364,12 +364,18 @@ def main():
     items.report("scan chain ends", faults,
                  f"no chain ends on any of the {len(stages)} synchronizer first stages")
 
+    # Spare flops of a spare-cell ECO stay out of the chains, whose lengths the ECO keeps, and
+    # a fix that uses one stitches it in by metal. The spare check holds them off the chains.
     flops = set(gates.flops())
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    flops -= spares
     on_chains = [flop for chain in chains for flop in chain]
     faults = [f"{flop} ({gates.masters[flop]}) is on no chain" for flop in sorted(flops - set(on_chains))]
     faults += [f"{flop} is on {on_chains.count(flop)} chains" for flop in sorted(set(on_chains))
                if on_chains.count(flop) > 1]
-    items.report("scan coverage", faults, f"all {len(flops)} flops are on a chain")
+    faults += [f"spare flop {flop} is on a chain" for flop in sorted(spares & set(on_chains))]
+    items.report("scan coverage", faults, f"all {len(flops)} flops are on a chain"
+                 + (f", and none of the {len(spares)} spare flops" if spares else ""))
 
     # Routing layers
     faults = []
