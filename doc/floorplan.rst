@@ -692,9 +692,10 @@ between two decap cells, so most spares need the room of a decap cell. A cell ta
 sites of plain fill first: each decap cell that it would cover or abut costs as much as
 100 um of distance, so a place on fill anywhere in the span wins. A spare never abuts a
 decap cell, since that breaks the kit's Metal1 spacing (M1.b): a decap cell that would
-touch it goes too. Sites under the Metal1 or Metal2 of a clock net, with a micron to
-spare, are not used, because a pin there would have the router take the clock net up
-again. No cell of release 1.3 moves.
+touch it goes too. Sites under the Metal1 or Metal2 of a clock net or of a port's net,
+with a micron to spare, are not used, because a pin there would have the router take that
+net up again: a clock net routed again moves the arrivals below it, and a port's net
+changes the antenna figures of the abstract. No cell of release 1.3 moves.
 
 After the route the freed sites take plain fill. A decap cell is made again only where an
 8-site fill cell has fill on both sides, as in the route stage, so it never abuts a

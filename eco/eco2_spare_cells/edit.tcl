@@ -136,25 +136,26 @@ dict for {y row} $rows {
     dict set rows $y $row
 }
 
-# Clock wiring on Metal1 and Metal2
-# A new cell whose pins lie under a clock net's Metal1 or Metal2 would have the router take
-# that net up again, and a clock net routed again moves every arrival below it. The sites
-# under such wiring, with a micron to spare, are not used. The boxes come from the start's
-# DEF, one per line as x1 y1 x2 y2 in database units.
-set clock_wiring {}
-exec python3 eco/eco2_spare_cells/clock_wiring.py [file rootname $input].def $build/clock_wiring.txt >@ stdout
-set stream [open $build/clock_wiring.txt]
+# Wiring that must stay
+# A new cell whose pins lie under a net's Metal1 or Metal2 would have the router take that
+# net up again. A clock net routed again moves every arrival below it, and a port's net
+# routed again changes the antenna figures of the abstract. The sites under the wiring of
+# those nets, with a micron to spare, are not used. The boxes come from the start's DEF, one
+# per line as x1 y1 x2 y2 in database units.
+set kept_wiring {}
+exec python3 eco/eco2_spare_cells/kept_wiring.py [file rootname $input].def $build/kept_wiring.txt >@ stdout
+set stream [open $build/kept_wiring.txt]
 while {[gets $stream line] >= 0} {
     lassign $line x1 y1 x2 y2
     set margin 1000
     set first [expr {max(0, ($y1 - $margin - $core_bottom) / $row_height)}]
     for {set y [expr {$core_bottom + $first * $row_height}]} {$y < $y2 + $margin} {incr y $row_height} {
         if {$y + $row_height <= $y1 - $margin || ![dict exists $rows $y]} continue
-        dict lappend clock_wiring $y [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
+        dict lappend kept_wiring $y [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
     }
 }
 close $stream
-puts "Spare: clock wiring covers parts of [dict size $clock_wiring] rows"
+puts "Spare: wiring to keep covers parts of [dict size $kept_wiring] rows"
 
 proc kind_of {inst} {
     if {$inst eq "FREE"} { return F }
@@ -168,7 +169,7 @@ proc kind_of {inst} {
 # Sites of a row segment
 # One character a site: F plain fill or a site freed here, D decap, L any other cell or no
 # cell. The instance of every site is kept too, so that a whole decap cell can be taken out,
-# and a third string marks the sites under clock wiring with 1.
+# and a third string marks the sites under wiring that must stay with 1.
 proc segment {y left right} {
     set cells [lindex [dict get $::rows $y] 3]
     set count [expr {($right - $left) / $::site_width}]
@@ -187,8 +188,8 @@ proc segment {y left right} {
         }
     }
     set clocked [string repeat 0 $count]
-    if {[dict exists $::clock_wiring $y]} {
-        foreach span [dict get $::clock_wiring $y] {
+    if {[dict exists $::kept_wiring $y]} {
+        foreach span [dict get $::kept_wiring $y] {
             lassign $span x1 x2
             if {$x2 <= $left || $x1 >= $right} continue
             set first [expr {max(0, ($x1 - $left) / $::site_width)}]

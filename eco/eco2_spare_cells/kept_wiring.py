@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Boxes of the clock nets' wiring on Metal1 and Metal2, with their vias, from a routed DEF.
+"""Boxes of the wiring on Metal1 and Metal2, with its vias, of the nets that must keep it:
+the clock nets, whose arrivals would move, and the nets of the block's ports, whose
+antenna figures stand in the abstract. Read from a routed DEF.
 
-clock_wiring.py ROUTED.def OUT.txt
+kept_wiring.py ROUTED.def OUT.txt
 
 Each line of OUT.txt is a box as x1 y1 x2 y2 in database units. A via is given as a box of
 a micron around its place.
@@ -25,7 +27,8 @@ def main():
         boxes, nets = [], 0
         for statement in routed.statements("NETS"):
             net = eco_route.Net(statement, rules)
-            if "+ USE CLOCK" not in net.attributes:
+            port = any(connection.startswith("( PIN ") for connection in net.connections)
+            if "+ USE CLOCK" not in net.attributes and not port:
                 continue
             nets += 1
             for shape in eco_route.regular_shapes(net, rules):
@@ -37,12 +40,12 @@ def main():
                     x, y = shape[3:]
                     boxes.append((x - 500, y - 500, x + 500, y + 500))
     except eco_route.Stop as error:
-        sys.exit(f"clock_wiring.py: {error}")
+        sys.exit(f"kept_wiring.py: {error}")
     if not nets:
-        sys.exit(f"clock_wiring.py: {routed_path} has no clock nets")
+        sys.exit(f"kept_wiring.py: {routed_path} has no clock or port nets")
     with open(out_path, "w") as out:
         out.writelines(f"{x1} {y1} {x2} {y2}\n" for x1, y1, x2, y2 in boxes)
-    print(f"clock_wiring.py: {len(boxes)} boxes of {nets} clock nets on Metal1 and Metal2")
+    print(f"kept_wiring.py: {len(boxes)} boxes of {nets} clock and port nets on Metal1 and Metal2")
 
 
 if __name__ == "__main__":
