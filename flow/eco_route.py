@@ -12,11 +12,11 @@ gives none.
 STUBS.txt names held nets that gain new pins and keep their wiring (net, driver, its pin and
 the pin's box, new cell, its pin and the pin's box; a line for each new pin). The scratch
 design routes a branch from the driver's pin to the new pins as a net of its own, NET__stub,
-and splice adds its wiring to the net's. The held wiring over the driver's pin is left out
-of the scratch design, so that the branch can reach the pin where the net's own via stands.
-No other net may be routed with the branches, since it would not see that wiring, so the
-branches take a round of their own, with an empty NETS.txt. Given with nets to route, the
-STUBS.txt keeps Metal2 over the new pins free for that round.
+and splice adds its wiring to the net's. The branch reaches the driver's pin at an access
+point of its own and keeps the spacing of another net from the held wiring, so the two
+meet only in the pin and leave no notch. The branches take a round of their own, with an
+empty NETS.txt, after the other nets. Given with nets to route, the STUBS.txt keeps Metal2
+over the new pins free for that round.
 """
 import collections
 import os
@@ -620,21 +620,6 @@ def read_stubs(path, nets):
     return stubs
 
 
-def off_pin(shapes, box):
-    """The shapes that do not touch a pin's box."""
-    left, bottom, right, top = box
-    kept = []
-    for shape in shapes:
-        if shape[0] == "box":
-            x1, y1, x2, y2 = shape[2:]
-        else:
-            x1, y1 = x2, y2 = shape[3:]
-        if x1 <= right and x2 >= left and y1 <= top and y2 >= bottom:
-            continue
-        kept.append(shape)
-    return kept
-
-
 def read_cells(path):
     boxes = []
     with open(path, encoding="latin-1") as cells:
@@ -717,12 +702,11 @@ def hold(patched_path, list_path, scratch_path, cells_path=None, routed_path=Non
             counts["opened"] += 1
             continue
         if name in stubs:
-            pins, box, _ = stubs[name]
+            pins = stubs[name][0]
             for pin in pins:
                 if pin not in net.connections:
                     raise Stop(f"{patched_path}: net {name} has no pin {pin}")
             net.connections = [pin for pin in net.connections if pin not in pins]
-            shapes = off_pin(shapes, box)
         held_lines.extend(special_statement(net, shapes))
         counts.update(shape[0] for shape in shapes)
         counts["held"] += 1
@@ -821,8 +805,8 @@ VIA_LINE = re.compile(r"^\s*NEW\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*
 def without_repeated_vias(lines, shapes):
     """A branch's wiring lines without the vias that the net already has in the same place.
 
-    The router reaches the driver's pin through the net's own via, and a second via on the
-    same spot leaves the extraction two nodes there, one of them without the net."""
+    A second via on the spot of one of the net's own would leave the extraction two nodes
+    there, one of them without the net."""
     vias = {(shape[1], shape[2], shape[3], shape[4]) for shape in shapes if shape[0] == "via"}
     kept = []
     for line in lines:
@@ -949,9 +933,7 @@ def splice(patched_path, routed_path, list_path, out_path, stubs_path=None):
         kept = Net(routed_special[name], rules, special=True)
         shapes = regular_shapes(held, rules)
         if name in stubs:
-            pins, box, _ = stubs[name]
-            held.connections = [pin for pin in held.connections if pin not in pins]
-            shapes = off_pin(shapes, box)
+            held.connections = [pin for pin in held.connections if pin not in stubs[name][0]]
         if sorted(held.connections) != sorted(kept.connections):
             raise Stop(f"{routed_path}: held net {name} has other connections")
         if metal(held_shapes(shapes)) != metal(special_shapes(kept, rules)):

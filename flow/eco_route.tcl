@@ -39,17 +39,30 @@ set violations [detailed_route_num_drvs]
 if {[llength $entries] != $violations} {
     error "$reports/eco_route_drc.rpt lists [llength $entries] violations, the router $violations"
 }
+
+# A branch of a held net (NET__stub) reaches the driver's pin, on which the held net's own
+# via stands too. The router takes them for two nets, but the splice makes them one, so a
+# violation between a net and its branch alone is counted apart, and the sign-off's DRC
+# judges the result.
 set routed 0
+set branches 0
 foreach entry $entries {
     set regular [expr {![string match "*srcs:*" $entry]}]
-    foreach name [regexp -all -inline {net:\S+} $entry] {
-        set net [$block findNet [string range $name 4 end]]
+    set names [lmap name [regexp -all -inline {net:\S+} $entry] { string range $name 4 end }]
+    foreach name $names {
+        set net [$block findNet $name]
         if {$net eq "NULL" || ![$net isSpecial]} { set regular 1 }
+    }
+    set own [lsort -unique [lmap name $names { regsub {__stub$} $name "" }]]
+    if {$regular && [llength $names] > 1 && [llength $own] == 1 && [$block findNet [lindex $own 0]] ne "NULL"} {
+        incr branches
+        continue
     }
     incr routed $regular
 }
-set held [expr {$violations - $routed}]
-puts "ECO route: $routed violations on routed nets, $held between held wires and their blockages"
+set held [expr {$violations - $routed - $branches}]
+puts "ECO route: $routed violations on routed nets, $held between held wires and their blockages,\
+    $branches between a held net and its own branch"
 if {$routed > 0} {
     error "ECO route left $routed violations on routed nets, listed in $reports/eco_route_drc.rpt"
 }
