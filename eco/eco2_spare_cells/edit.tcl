@@ -534,8 +534,11 @@ puts [format "Spare: %s is nearest the APB logic, %.0f um from its middle, and t
 
 # The first clock buffer stands next to the driver of the net that it joins. That net keeps
 # its wiring and gains only a short branch from its driver's output to the buffer, routed
-# by itself, so that no arrival of the tree moves. The net is the one whose driver is
+# by itself, so that no arrival of the tree moves. The branch reaches the driver's output
+# at an access point of its own, so the driver is a buffer of strength 4 or more, whose
+# output pin has several; a sg13g2_buf_2 had none left. The net is the one whose driver is
 # nearest the cluster.
+set wide_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set spare_clocks {}
 set stubs {}
 dict for {cluster item} $clusters {
@@ -544,6 +547,7 @@ dict for {cluster item} $clusters {
     set best ""
     foreach net [dict get $parents $root] {
         if {[sinks $net] + 1 > $max_fanout} continue
+        if {[[[[$net getFirstOutput] getInst] getMaster] getName] ni $wide_drivers} continue
         set at [center [[$net getFirstOutput] getInst]]
         set d [distance $at $here]
         if {$best eq "" || $d < $best_distance} {
