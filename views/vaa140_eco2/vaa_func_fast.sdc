@@ -45,28 +45,28 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
-# clk_core: mean arrival at the port registers 0.714 ns at the fast corner
-# reference u_regs.u_snap_count.value[0]$_DFFE_PP0P_/CLK, early 0.678 ns, late 0.749 ns
+# clk_core: mean arrival at the port registers 0.713 ns at the fast corner
+# reference u_pipe.u_rotator.word_data[61]$_DFF_P_/CLK, early 0.678 ns, late 0.749 ns
 
 # Cube write stream
-set_input_delay -clock clk_core -max 4.150 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -max 4.149 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
 set_input_delay -clock clk_core -min 0.677 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
 
 # Detection port
-set_input_delay -clock clk_core -max 4.550 [get_ports {det_valid det_data[*]}]
+set_input_delay -clock clk_core -max 4.549 [get_ports {det_valid det_data[*]}]
 set_input_delay -clock clk_core -min 0.677 [get_ports {det_valid det_data[*]}]
 set_output_delay -clock clk_core -max 3.123 [get_ports det_ready]
-set_output_delay -clock clk_core -min -0.750 [get_ports det_ready]
+set_output_delay -clock clk_core -min -0.749 [get_ports det_ready]
 
 # Snapshot stream
-set_input_delay -clock clk_core -max 4.550 [get_ports snap_tready]
+set_input_delay -clock clk_core -max 4.549 [get_ports snap_tready]
 set_input_delay -clock clk_core -min 0.677 [get_ports snap_tready]
 set_output_delay -clock clk_core -max 2.723 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
-set_output_delay -clock clk_core -min -0.750 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_output_delay -clock clk_core -min -0.749 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
 # pclk: mean arrival at the port registers 0.343 ns at the fast corner
-# reference u_cdc.access_wdata[2]$_DFF_P_/CLK, early 0.326 ns, late 0.360 ns
+# reference u_cdc.access_wdata[3]$_DFF_P_/CLK, early 0.326 ns, late 0.360 ns
 set_input_delay -clock pclk -max 10.360 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min 0.325 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_output_delay -clock pclk -max 9.675 [get_ports {prdata[*] pready pslverr}]
@@ -75,15 +75,15 @@ set_output_delay -clock pclk -min -0.360 [get_ports {prdata[*] pready pslverr}]
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
-# clk_core: mean arrival at the port registers 0.714 ns at the fast corner
-# reference u_regs.u_snap_count.value[0]$_DFFE_PP0P_/CLK, early 0.678 ns, late 0.749 ns
-set_input_delay -clock clk_core -max 2.535 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+# clk_core: mean arrival at the port registers 0.713 ns at the fast corner
+# reference u_pipe.u_rotator.word_data[61]$_DFF_P_/CLK, early 0.678 ns, late 0.749 ns
+set_input_delay -clock clk_core -max 2.534 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.677 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 1.108 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -0.750 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -0.749 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.343 ns at the fast corner
-# reference u_cdc.access_wdata[2]$_DFF_P_/CLK, early 0.326 ns, late 0.360 ns
+# reference u_cdc.access_wdata[3]$_DFF_P_/CLK, early 0.326 ns, late 0.360 ns
 set_input_delay -clock pclk -max 5.360 [get_ports {scan_in[0]}]
 set_input_delay -clock pclk -min 0.325 [get_ports {scan_in[0]}]
 set_output_delay -clock pclk -max 4.675 [get_ports {scan_out[0]}]

@@ -46,45 +46,45 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
 # clk_core: mean arrival at the port registers 1.658 ns at the slow corner
-# reference u_pipe.u_rotator.cosine[7]$_DFFE_PP_/CLK, early 1.576 ns, late 1.741 ns
+# reference g_bank[3].u_bank.data_q[8]$_DFF_P_/CLK, early 1.575 ns, late 1.740 ns
 
 # Cube write stream
-set_input_delay -clock clk_core -max 5.142 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
-set_input_delay -clock clk_core -min 1.575 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -max 5.141 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -min 1.574 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
 
 # Detection port
-set_input_delay -clock clk_core -max 5.542 [get_ports {det_valid det_data[*]}]
-set_input_delay -clock clk_core -min 1.575 [get_ports {det_valid det_data[*]}]
-set_output_delay -clock clk_core -max 2.225 [get_ports det_ready]
-set_output_delay -clock clk_core -min -1.742 [get_ports det_ready]
+set_input_delay -clock clk_core -max 5.541 [get_ports {det_valid det_data[*]}]
+set_input_delay -clock clk_core -min 1.574 [get_ports {det_valid det_data[*]}]
+set_output_delay -clock clk_core -max 2.226 [get_ports det_ready]
+set_output_delay -clock clk_core -min -1.741 [get_ports det_ready]
 
 # Snapshot stream
-set_input_delay -clock clk_core -max 5.542 [get_ports snap_tready]
-set_input_delay -clock clk_core -min 1.575 [get_ports snap_tready]
-set_output_delay -clock clk_core -max 1.825 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
-set_output_delay -clock clk_core -min -1.742 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_input_delay -clock clk_core -max 5.541 [get_ports snap_tready]
+set_input_delay -clock clk_core -min 1.574 [get_ports snap_tready]
+set_output_delay -clock clk_core -max 1.826 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_output_delay -clock clk_core -min -1.741 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
 # pclk: mean arrival at the port registers 0.823 ns at the slow corner
-# reference u_apb.prdata[5]$_DFF_PN0_/CLK, early 0.781 ns, late 0.864 ns
-set_input_delay -clock pclk -max 10.864 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+# reference u_apb.prdata[8]$_DFF_PN0_/CLK, early 0.782 ns, late 0.864 ns
+set_input_delay -clock pclk -max 10.865 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min 0.781 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_output_delay -clock pclk -max 9.219 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.864 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.865 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
 # clk_core: mean arrival at the port registers 1.658 ns at the slow corner
-# reference u_pipe.u_rotator.cosine[7]$_DFFE_PP_/CLK, early 1.576 ns, late 1.741 ns
-set_input_delay -clock clk_core -max 3.527 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 1.575 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 0.210 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -1.742 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+# reference g_bank[3].u_bank.data_q[8]$_DFF_P_/CLK, early 1.575 ns, late 1.740 ns
+set_input_delay -clock clk_core -max 3.526 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay -clock clk_core -min 1.574 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 0.211 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -1.741 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.823 ns at the slow corner
-# reference u_apb.prdata[5]$_DFF_PN0_/CLK, early 0.781 ns, late 0.864 ns
-set_input_delay -clock pclk -max 5.864 [get_ports {scan_in[0]}]
+# reference u_apb.prdata[8]$_DFF_PN0_/CLK, early 0.782 ns, late 0.864 ns
+set_input_delay -clock pclk -max 5.865 [get_ports {scan_in[0]}]
 set_input_delay -clock pclk -min 0.781 [get_ports {scan_in[0]}]
 set_output_delay -clock pclk -max 4.219 [get_ports {scan_out[0]}]
-set_output_delay -clock pclk -min -0.864 [get_ports {scan_out[0]}]
+set_output_delay -clock pclk -min -0.865 [get_ports {scan_out[0]}]

@@ -52,15 +52,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # Port budgets
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
-# clk_core: mean arrival at the port registers 0.714 ns at the fast corner
-# reference u_regs.u_snap_count.value[0]$_DFFE_PP0P_/CLK, early 0.678 ns, late 0.749 ns
-set_input_delay -clock clk_core -max 10.750 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+# clk_core: mean arrival at the port registers 0.713 ns at the fast corner
+# reference u_pipe.u_rotator.word_data[61]$_DFF_P_/CLK, early 0.678 ns, late 0.749 ns
+set_input_delay -clock clk_core -max 10.749 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.677 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 9.323 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -0.750 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -0.749 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.343 ns at the fast corner
-# reference u_cdc.access_wdata[2]$_DFF_P_/CLK, early 0.326 ns, late 0.360 ns
+# reference u_cdc.access_wdata[3]$_DFF_P_/CLK, early 0.326 ns, late 0.360 ns
 set_input_delay -clock pclk -max 10.360 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_input_delay -clock pclk -min 0.325 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_output_delay -clock pclk -max 9.675 [get_ports {prdata[*] pready pslverr scan_out[0]}]

@@ -53,15 +53,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
 # clk_core: mean arrival at the port registers 1.658 ns at the slow corner
-# reference u_pipe.u_rotator.cosine[7]$_DFFE_PP_/CLK, early 1.576 ns, late 1.741 ns
-set_input_delay -clock clk_core -max 11.742 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 1.575 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 8.425 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
-set_output_delay -clock clk_core -min -1.742 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+# reference g_bank[3].u_bank.data_q[8]$_DFF_P_/CLK, early 1.575 ns, late 1.740 ns
+set_input_delay -clock clk_core -max 11.741 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay -clock clk_core -min 1.574 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 8.426 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay -clock clk_core -min -1.741 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.823 ns at the slow corner
-# reference u_apb.prdata[5]$_DFF_PN0_/CLK, early 0.781 ns, late 0.864 ns
-set_input_delay -clock pclk -max 10.864 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
+# reference u_apb.prdata[8]$_DFF_PN0_/CLK, early 0.782 ns, late 0.864 ns
+set_input_delay -clock pclk -max 10.865 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_input_delay -clock pclk -min 0.781 [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[0]}]
 set_output_delay -clock pclk -max 9.219 [get_ports {prdata[*] pready pslverr scan_out[0]}]
-set_output_delay -clock pclk -min -0.864 [get_ports {prdata[*] pready pslverr scan_out[0]}]
+set_output_delay -clock pclk -min -0.865 [get_ports {prdata[*] pready pslverr scan_out[0]}]

@@ -45,7 +45,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
 # clk_core: mean arrival at the port registers 0.718 ns at the fast corner
-# reference u_pipe.g_lane[1].u_lane.result[12]$_DFF_P_/CLK, early 0.682 ns, late 0.753 ns
+# reference u_gather.slots_used[1]$_DFF_PP0_/CLK, early 0.682 ns, late 0.753 ns
 
 # Cube write stream
 set_input_delay -clock clk_core -max 4.154 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
@@ -75,7 +75,7 @@ set_output_delay -clock pclk -min -0.365 [get_ports {prdata[*] pready pslverr}]
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
 # clk_core: mean arrival at the port registers 0.718 ns at the fast corner
-# reference u_pipe.g_lane[1].u_lane.result[12]$_DFF_P_/CLK, early 0.682 ns, late 0.753 ns
+# reference u_gather.slots_used[1]$_DFF_PP0_/CLK, early 0.682 ns, late 0.753 ns
 set_input_delay -clock clk_core -max 2.884 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.681 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 1.449 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]

@@ -45,22 +45,22 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Port budgets, from the mean clock arrival at the port registers
 # clk_core: mean arrival at the port registers 1.646 ns at the slow corner
-# reference u_writer.data_q[2]$_DFF_P_/CLK, early 1.564 ns, late 1.729 ns
+# reference u_gather.g_queue[1].entry[5]$_DFF_P_/CLK, early 1.564 ns, late 1.728 ns
 
 # Cube write stream
 set_input_delay -clock clk_core -max 5.129 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
-set_input_delay -clock clk_core -min 1.564 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
+set_input_delay -clock clk_core -min 1.563 [get_ports {cw_valid cw_addr[*] cw_data[*]}]
 
 # Detection port
 set_input_delay -clock clk_core -max 5.529 [get_ports {det_valid det_data[*]}]
-set_input_delay -clock clk_core -min 1.564 [get_ports {det_valid det_data[*]}]
-set_output_delay -clock clk_core -max 2.236 [get_ports det_ready]
+set_input_delay -clock clk_core -min 1.563 [get_ports {det_valid det_data[*]}]
+set_output_delay -clock clk_core -max 2.237 [get_ports det_ready]
 set_output_delay -clock clk_core -min -1.729 [get_ports det_ready]
 
 # Snapshot stream
 set_input_delay -clock clk_core -max 5.529 [get_ports snap_tready]
-set_input_delay -clock clk_core -min 1.564 [get_ports snap_tready]
-set_output_delay -clock clk_core -max 1.836 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
+set_input_delay -clock clk_core -min 1.563 [get_ports snap_tready]
+set_output_delay -clock clk_core -max 1.837 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 set_output_delay -clock clk_core -min -1.729 [get_ports {snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*]}]
 
 # APB
@@ -75,10 +75,10 @@ set_output_delay -clock pclk -min -0.891 [get_ports {prdata[*] pready pslverr}]
 # The tester drives and strobes the chains a quarter period from the clock edge, as in
 # shift. Chain 0 belongs to pclk, the others to clk_core.
 # clk_core: mean arrival at the port registers 1.646 ns at the slow corner
-# reference u_writer.data_q[2]$_DFF_P_/CLK, early 1.564 ns, late 1.729 ns
+# reference u_gather.g_queue[1].entry[5]$_DFF_P_/CLK, early 1.564 ns, late 1.728 ns
 set_input_delay -clock clk_core -max 3.859 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay -clock clk_core -min 1.564 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_output_delay -clock clk_core -max 0.566 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_input_delay -clock clk_core -min 1.563 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay -clock clk_core -max 0.567 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay -clock clk_core -min -1.729 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 
 # pclk: mean arrival at the port registers 0.848 ns at the slow corner

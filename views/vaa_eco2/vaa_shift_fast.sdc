@@ -50,7 +50,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The tester drives and strobes every port a quarter of the shift period (10 ns) from the
 # clock edge. Chain 0 and the APB ports belong to pclk, everything else to clk_core.
 # clk_core: mean arrival at the port registers 0.718 ns at the fast corner
-# reference u_pipe.g_lane[1].u_lane.result[12]$_DFF_P_/CLK, early 0.682 ns, late 0.753 ns
+# reference u_gather.slots_used[1]$_DFF_PP0_/CLK, early 0.682 ns, late 0.753 ns
 set_input_delay -clock clk_core -max 10.754 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_input_delay -clock clk_core -min 0.681 [get_ports {cw_valid cw_addr[*] cw_data[*] det_valid det_data[*] snap_tready scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay -clock clk_core -max 9.319 [get_ports {det_ready snap_tvalid snap_tdata[*] snap_tlast snap_tuser[*] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
