@@ -10,6 +10,8 @@ import design
 # Placement may reach 60%. The outline was sized for 54% at RTL freeze and never grows, and
 # the clock tree, the hold cells on the SRAM inputs and timing repair still add cells after
 # placement, with Metal5 the only layer across the SRAMs. Beyond 60% the outline is reviewed.
+# The spare cells of a spare-cell ECO stand on fill and decap sites of the routed block and
+# add no placement or routing demand of their own, so they are shown apart from that bound.
 UTILIZATION_LIMIT = 60.0
 
 SOUTH_PREFIXES = ("cw_", "det_", "snap_")
@@ -189,15 +191,20 @@ def main():
         return sum((box(name)[2] - box(name)[0]) * (box(name)[3] - box(name)[1]) for name in names)
 
     # Fill and decap cells are left out, as in the figure that sign-off gives.
-    cell_area, macro_area = area(name for name in standard if name not in filler), area(macros)
+    spares = [name for name in standard if name not in filler and name.startswith("spare_")]
+    spare_area = area(spares)
+    cell_area = area(name for name in standard if name not in filler) - spare_area
+    macro_area = area(macros)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    with_spares = (f", {100.0 * (cell_area + spare_area + macro_area) / core_area:.1f}% with "
+                   f"{len(spares):,} spare cells of {spare_area:,.0f} um2" if spares else "")
     items.report("utilization",
                  [f"{utilization:.1f}% is above {UTILIZATION_LIMIT:.0f}%: cells {cell_area:,.0f} + "
-                  f"macros {macro_area:,.0f} um2 over core {core_area:,.0f} um2"]
+                  f"macros {macro_area:,.0f} um2 over core {core_area:,.0f} um2{with_spares}"]
                  if utilization > UTILIZATION_LIMIT else [],
                  f"{utilization:.1f}% (cells {cell_area:,.0f} + macros {macro_area:,.0f} um2 over "
-                 f"core {core_area:,.0f} um2), limit {UTILIZATION_LIMIT:.0f}%")
+                 f"core {core_area:,.0f} um2), limit {UTILIZATION_LIMIT:.0f}%{with_spares}")
 
     # Macros: one column hangs from the west edge, the other from the east edge
     kinds = {}
