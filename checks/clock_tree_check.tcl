@@ -123,10 +123,12 @@ dict for {clock period} $periods {
         if {[string match spare_* [get_full_name $sink]]} { lappend spares [get_full_name $sink] }
     }
 
-    # The skew leaves out the designed macros and the spare flops. A macro's offset is no
-    # skew, and a spare flop is timed by the fix that uses it. The read of the latencies by
-    # query must agree with the report over every sink first.
+    # The skew leaves out the designed macros and the spare flops, and the insertion the spare
+    # flops. A macro's offset is no skew, and a spare flop is timed by the fix that uses it,
+    # with the insertion delay that the spare list gives. The read of the latencies by query
+    # must agree with the report over every sink first.
     set skew_note ""
+    set insertion_note ""
     if {[dict size $designed] || [llength $spares]} {
         set late -1e9
         set early 1e9
@@ -134,6 +136,7 @@ dict for {clock period} $periods {
         set kept_early 1e9
         set spare_late -1e9
         set spare_early 1e9
+        set functional_late -1e9
         foreach sink $sinks {
             set max [get_property $sink arrival_max_rise]
             set min [get_property $sink arrival_min_rise]
@@ -142,7 +145,10 @@ dict for {clock period} $periods {
             if {[get_full_name $sink] in $spares} {
                 set spare_late [expr {max($spare_late, $max)}]
                 set spare_early [expr {min($spare_early, $min)}]
-            } elseif {![dict exists $designed [get_full_name $sink]]} {
+                continue
+            }
+            set functional_late [expr {max($functional_late, $max)}]
+            if {![dict exists $designed [get_full_name $sink]]} {
                 set kept_late [expr {max($kept_late, $max)}]
                 set kept_early [expr {min($kept_early, $min)}]
             }
@@ -154,10 +160,12 @@ dict for {clock period} $periods {
             continue
         }
         set skew [expr {$kept_late - $kept_early}]
+        if {[llength $spares]} { set insertion $functional_late }
         set left_out {}
         if {[dict size $designed]} { lappend left_out "[dict size $designed] macros of designed offset" }
         if {[llength $spares]} { lappend left_out "[llength $spares] spare flops" }
         set skew_note " without [join $left_out { and }]"
+        if {[llength $spares]} { set insertion_note " without spare flops" }
         if {[llength $spares]} {
             puts [format "clock %s: %d spare flops arrive from %.3f to %.3f ns" $clock [llength $spares] $spare_early $spare_late]
         }
@@ -168,8 +176,8 @@ dict for {clock period} $periods {
         set verdict FAIL
         incr failures
     }
-    puts [format "clock %s: %s, insertion %.3f ns (at most %.3f), skew%s %.3f ns (at most %.3f)" \
-        $clock $verdict $insertion $insertion_bar $skew_note $skew $skew_bar]
+    puts [format "clock %s: %s, insertion%s %.3f ns (at most %.3f), skew%s %.3f ns (at most %.3f)" \
+        $clock $verdict $insertion_note $insertion $insertion_bar $skew_note $skew $skew_bar]
 
     # Offset of each designed macro against its read registers
     dict for {name entry} $designed {
