@@ -679,6 +679,13 @@ of 37 cells covers 469.9 um2, and the 53 clusters (1,961 cells) 24,906 um2: 3.7%
 ``vaa140_eco1``. Its cells stand within 40 um of each other, apart from the first clock
 buffer (Clocks below).
 
+The spares raise the core's utilization by one point: from 58.4% to 59.4% on
+``vaa_eco2`` and from 59.3% to 60.3% on ``vaa140_eco2``, past the 60% at which the
+outline would be reviewed. That bound is set for placement, where the tree, hold cells
+and repair still add cells and Metal5 alone crosses the SRAMs. The spares come after the
+route, on fill and decap sites, and their tie nets stay within the clusters, so the
+floorplan check gives them apart and holds the rest to 60%.
+
 Names begin with ``spare_``: ``spare_c07_nand2_1`` is the first NAND2 of cluster 7,
 ``spare_c07_tielo_3_out`` the net of its third tie-low cell, and
 ``spare_c07_clock_2_out`` the clock of its two flops. Clusters are numbered from the
@@ -699,7 +706,7 @@ changes the antenna figures of the abstract. No cell of release 1.3 moves.
 
 After the route the freed sites take plain fill. A decap cell is made again only where an
 8-site fill cell has fill on both sides, as in the route stage, so it never abuts a
-spare. On both grades none of the freed gaps was that long (runs record 022).
+spare. On both grades none of the freed gaps was that long (runs record 023).
 
 Clocks
 ~~~~~~
@@ -710,8 +717,9 @@ sign-off's timing does not count it as an unclocked register. Most flops of the 
 below clock gates, and the tree's leaves that drive flops alone are few, far apart and
 nearly all full (67 of 106 with eight sinks on ``vaa_eco1``). Each cluster therefore gets
 a leaf of its own, through two clock buffers. The first joins the net of the tree above
-the leaves whose driver is nearest the cluster and which stays within the fanout limit of
-8 with it. The second stands in the cluster and drives its two flops and nothing else. That net must reach the clock port through
+the leaves whose driver is nearest the cluster, is a buffer of strength 4 or more, and
+stays within the fanout limit of 8 with it. The second stands in the cluster and drives
+its two flops and nothing else. That net must reach the clock port through
 clock buffers alone, below the tree's top three levels, and feed no early SRAM branch,
 SRAM or flop. A gated leaf would clock the flop only with its gate's enable, and in
 ``vaa140`` the bank reads keep only about 20 ps over their designed offset, which a few
@@ -719,15 +727,18 @@ femtofarads on that branch would take.
 
 The first clock buffer stands next to the driver of the net that it joins, on free sites
 away from clock wiring. That net keeps its wiring and gains only a short branch from its
-driver, routed in a round of its own, so no arrival of the tree moves by more than a few
-picoseconds. The long wire runs between the two clock buffers, up to about 550 um, over
+driver, so no arrival of the tree moves by more than a few picoseconds. The branch takes
+an access point of its own on the driver's output pin, which is why the driver must be a
+buffer of strength 4 or more: a ``sg13g2_buf_2`` had no free one left. The long wire runs between the two clock buffers, up to about 550 um, over
 the 400 um bound of ``vaa140`` on unbuffered wire. Its transition stops at the second
 buffer's input, since with one buffer the longest leaves reached 278 ps at the flops'
 clock pins, against the sign-off's 150 ps. The cluster nearest the APB logic (``c18``)
-takes ``pclk`` in the same way. The spare flops arrive up to a few tenths of a
-nanosecond away from the functional flops around them, so the clock-tree check leaves
-them out of the skew, and the spare list gives each flop's clock net and its insertion
-delay at both corners, so that a fix that uses one can be timed before its route.
+takes ``pclk`` in the same way. The spare flops arrive from 0.9 to 2.3 ns at the slow
+corner, against 1.45 to 1.78 ns for the functional flops, because the nets that they join
+stand at different heights of the tree and their clock buffers and long wire come on
+top. No path reaches them, so the clock-tree check leaves them out of the insertion and
+the skew, and the spare list gives each flop's clock net and its insertion delay at both
+corners, so that a fix that uses one can be timed before its route.
 
 Reset and scan
 ~~~~~~~~~~~~~~
@@ -740,12 +751,14 @@ its region by metal, next to a flop of the same clock.
 Routing
 ~~~~~~~
 
-The tie nets and the spare leaves are routed with every other net's wiring held, by the
-ECO route of ECO 1. Nets whose Metal1 or Metal2 lay over a new pin are routed with them,
-with Metal2 over each clock buffer's input kept free. The branches of the tree nets then
-follow in a round of their own with everything else held, since the held wiring over
-their driver's pin is hidden from that round. No TopMetal1 strap or supply pin changes.
-Fill, decap in runs of fill, the GDS and the hand-off views are made again.
+The tie nets and the spare clock nets are routed with every other net's wiring held, by
+the ECO route of ECO 1. Nets whose Metal1 or Metal2 lay over a new pin are routed with
+them, with Metal2 over each first clock buffer's input kept free. The branches of the tree
+nets then follow in a round of their own with everything else held. The router keeps
+another net's spacing between a branch and its own net's wiring, so the two meet only in
+the driver's pin, and the splice orders the branch's wires so that each starts on metal
+already drawn, which keeps the extraction's tree whole. No TopMetal1 strap or supply pin
+changes. Fill, decap in runs of fill, the GDS and the hand-off views are made again.
 
 Use in a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~

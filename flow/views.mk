@@ -85,6 +85,9 @@ $(VIEW_DIR)/spare_delays_slow.txt $(VIEW_DIR)/spare_delays_fast.txt: $(VIEW_DIR)
 	@mkdir -p $(dir $@)
 	FLOW_BUILD=$(FLOW_DIR) VIEW_CORNER=$* SPARE_DELAYS=$@ $(LAYOUT) $(ECO_DIR)/spare_delays.tcl 2>&1 | tee $(VIEW_DIR)/spare_delays_$*.log
 
+# The edit writes the list beside its database
+$(FLOW_DIR)/spares.txt: $(FLOW_DIR)/eco_edit.odb ;
+
 $(VIEW_DIR)/spares.txt: $(FLOW_DIR)/spares.txt $(VIEW_DIR)/spare_delays_slow.txt $(VIEW_DIR)/spare_delays_fast.txt \
     $(ECO_DIR)/spare_list.py
 	$(PYTHON_EXE) $(ECO_DIR)/spare_list.py $(FLOW_DIR)/spares.txt $(VIEW_DIR)/spare_delays_slow.txt \
