@@ -37,3 +37,7 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 021-release-1.3,vaa140,dac9a16,release 1.3 (make signoff --release from a clean clone),0.267,0.0,0.074,0,0,1462251
 021-release-1.3,vaa_eco1,dac9a16,release 1.3 (make signoff --release from a clean clone),0.974,0.0,0.120,0,0,1441810
 021-release-1.3,vaa140_eco1,dac9a16,release 1.3 (make signoff --release from a clean clone),0.274,0.0,0.074,0,0,1462688
+022-eco2-trials tree nets routed whole,vaa_eco2,uncommitted,routed (flow timing),0.82,0.0,0.03,0,,1465658
+022-eco2-trials second trial sign-off,vaa_eco2,uncommitted,signed off at the release bars (DRC failed),0.997,0.0,0.099,0,8,1466716
+023-record-eco2,vaa_eco2,75dc99e,signed off with --record in the clean clone,0.993,0.0,0.118,0,0,1466716
+023-record-eco2,vaa140_eco2,75dc99e,signed off with --record in the clean clone,0.290,0.0,0.066,0,0,1487594

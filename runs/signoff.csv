@@ -44,6 +44,21 @@ vaa140_eco1,setup_slack_ns,0.27443
 vaa140_eco1,synth_cells,35976
 vaa140_eco1,timed_endpoints,19223
 vaa140_eco1,wire_length_um,2.62593e+06
+vaa140_eco2,bench_drained_per_half,24
+vaa140_eco2,bench_snapshot_interval_cycles,64
+vaa140_eco2,cell_area_um2,735717
+vaa140_eco2,core_area_um2,2.46766e+06
+vaa140_eco2,die_area_um2,2.49519e+06
+vaa140_eco2,excepted_endpoints,608
+vaa140_eco2,exceptions,12
+vaa140_eco2,hold_slack_ns,0.065833
+vaa140_eco2,max_delays_ns,10.71
+vaa140_eco2,period_ns,7.14
+vaa140_eco2,power_mw,20.6471
+vaa140_eco2,setup_slack_ns,0.289964
+vaa140_eco2,synth_cells,35976
+vaa140_eco2,timed_endpoints,19223
+vaa140_eco2,wire_length_um,2.65988e+06
 vaa_eco1,bench_drained_per_half,24
 vaa_eco1,bench_snapshot_interval_cycles,64
 vaa_eco1,cell_area_um2,689933
@@ -59,3 +74,18 @@ vaa_eco1,setup_slack_ns,0.974455
 vaa_eco1,synth_cells,35790
 vaa_eco1,timed_endpoints,19223
 vaa_eco1,wire_length_um,2.59815e+06
+vaa_eco2,bench_drained_per_half,24
+vaa_eco2,bench_snapshot_interval_cycles,64
+vaa_eco2,cell_area_um2,714839
+vaa_eco2,core_area_um2,2.46766e+06
+vaa_eco2,die_area_um2,2.49519e+06
+vaa_eco2,excepted_endpoints,608
+vaa_eco2,exceptions,12
+vaa_eco2,hold_slack_ns,0.117953
+vaa_eco2,max_delays_ns,12.51
+vaa_eco2,period_ns,8.51
+vaa_eco2,power_mw,17.0852
+vaa_eco2,setup_slack_ns,0.993222
+vaa_eco2,synth_cells,35790
+vaa_eco2,timed_endpoints,19223
+vaa_eco2,wire_length_um,2.63024e+06
