@@ -287,7 +287,7 @@ the APB logic.
        files the new pin of that tree net under the spare cell, so
        ``except = ["spare*"]`` alone passes, and the spare list names the
        net that each clock buffer joins.
-     - the frozen check of both ECO 2 levels (run 022), and the spare list
+     - the frozen check of both ECO 2 levels (run 023), and the spare list
    * - S2
      - In ``vaa140`` the buffer of a bank's early branch drives one SRAM
        clock pin, so it is the nearest leaf with room for the channel's

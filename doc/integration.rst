@@ -622,6 +622,185 @@ What stays: the port budgets, the clocks and resets, power and the supply pins, 
 traffic rules and the release's register map apart from 0x00C. The chip's own timing
 must be run again with the new Liberty views, and its LVS and DRC with the new GDS.
 
+ECO 2: spare cells
+------------------
+
+Release 1.4 adds spare cells to the base layers of both ECO 1 levels, so that a fault
+found after the chip's tape-out can be mended in the metal layers alone. ``vaa_eco2`` and
+``vaa140_eco2`` hold 53 clusters of 37 cells each, on a staggered grid with rows 150 um
+apart and points 300 um apart, so that every logic cell is within 240 um of a cluster
+(150 um over the open rows). The function, the ports, the registers and every cell of
+release 1.3 stay as they were. The plan of the spares is in :doc:`floorplan` (Spare
+cells), and ``views/<level>/spares.txt`` lists every spare cell with its cluster and
+place, and each spare flop with its clock net and insertion delay at both corners.
+
+.. image:: ../runs/vaa_eco2_spares.png
+   :alt: vaa_eco2 without its routing, the 53 spare clusters in red boxes with their numbers and the first clock buffer of each in blue
+
+Each cluster holds two scan flops with reset (``sg13g2_sdfrbpq_1``), four inverters,
+four NAND2, four NOR2, two AOI21, two OAI21, two 2-input multiplexers, two XOR2, two
+``sg13g2_buf_4``, two hold delay cells (``sg13g2_dlygate4sd3_1``), an antenna diode, seven
+tie-low and one tie-high cell, and two clock buffers. Every input is tied within its
+cluster (the flops' reset pins high, all else low) and every output is open. The flops
+are clocked: the first clock buffer joins a net of the free-running tree beside that
+net's driver, and the second drives the cluster's two flops. The cluster nearest the APB
+logic (``c18``) is on ``pclk``, all others on ``clk_core``. The spare flops are on no scan
+chain, and the chains keep their count and lengths.
+
+A metal-only fix uses them where they stand. Every name begins with ``spare_``, for
+example ``spare_c07_nand2_1`` and its tie net ``spare_c07_tielo_1_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - use in a metal-only fix
+   * - gates, multiplexers, buffers
+     - cut the inputs from the tie net on Metal1 or Metal2, join them and the output
+       to the fix's nets
+   * - flops
+     - cut D (and RESET_B for a register with reset) from the ties and join them; the
+       clock is in place. For scan, cut SCD and SCE too and stitch the flop into the
+       chain of its region by metal, next to a flop of the same clock
+   * - delay cells
+     - pad hold where the fix shortens a path, for example at an SRAM input
+   * - antenna diode
+     - join it to a new long net near the gate it feeds, or hop the net to a higher
+       layer there
+
+The chip takes these views again, for both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``vaa_eco2`` (117.5 MHz)
+     - ``vaa140_eco2`` (140 MHz)
+   * - GDS, netlist, SPEF
+     - ``make LEVEL=vaa_eco2 views``
+     - ``make LEVEL=vaa140_eco2 views``
+   * - Liberty, slow and fast; hand-off SDC, four
+     - ``views/vaa_eco2/``
+     - ``views/vaa140_eco2/``
+   * - spare list
+     - ``views/vaa_eco2/spares.txt``
+     - ``views/vaa140_eco2/spares.txt``
+   * - abstract and pin file
+     - identical to ``vaa_eco1``'s
+     - identical to ``vaa140_eco1``'s
+
+The abstract, the pin file, the outline and the supply pins do not change, and ``make
+check-drop-in`` holds both ECO 2 levels to ``vaa``'s. No TopMetal1 strap moved.
+
+What moved, from the sign-off of each ECO 1 level in release 1.3 (run ``021``) to that of
+its ECO 2 level (run ``023``, the same layouts as the release will carry):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vaa_eco1``
+     - ``vaa_eco2``
+     - ``vaa140_eco1``
+     - ``vaa140_eco2``
+   * - worst setup slack, slow corner (ns)
+     - +0.974
+     - +0.993
+     - +0.274
+     - +0.290
+   * - worst hold slack, fast corner (ns)
+     - +0.120
+     - +0.118
+     - +0.074
+     - +0.066
+   * - ``clk_core`` insertion and skew at the slow corner, without spare flops and
+       designed macros (ns, clock-tree check)
+     - 1.660, 0.170
+     - 1.687, 0.175
+     - 1.770, 0.327
+     - 1.779, 0.328
+   * - spare flops' ``clk_core`` arrival at the slow corner (ns)
+     -
+     - 0.90 to 2.34
+     -
+     - 1.03 to 2.24
+   * - power on the workload, slow corner (mW)
+     - 15.87
+     - 17.09
+     - 19.14
+     - 20.65
+   * - of which clock tree (mW)
+     - 3.57
+     - 4.34
+     - 4.24
+     - 5.23
+   * - static IR drop, slow corner (mV)
+     - 0.59
+     - 0.61
+     - 1.44
+     - 1.17
+
+The spare flops' clock pins and their two clock buffers a cluster, with the long wire
+between them, add 0.8 to 1.0 mW of clock power, and the flops' own clock pins 0.4 to
+0.5 mW more of sequential power: 7.7% and 7.9% in all. Timing moved by no more than
+20 ps either way, and hold at the fast corner fell by 8 ps on ``vaa140_eco2``. The
+sign-off's own clock-skew figure counts the spare
+flops and reads 1.44 ns on ``vaa_eco2`` and 1.21 ns on ``vaa140_eco2`` (0.17 and 0.33 ns
+on the ECO 1 levels); its clock checks passed.
+
+Views of the ECO levels
+-----------------------
+
+The port budgets of the specification stand for every level. The hand-off SDC resolves
+each of them from the mean clock arrival at the port registers of its clock, which the
+wiring around the trees moves by a few picoseconds from level to level. Each SDC names
+its reference register and the mean in its comments.
+
+.. list-table:: Mean clock arrival at the port registers (ns, slow / fast corner)
+   :header-rows: 1
+
+   * - level
+     - ``clk_core``
+     - ``pclk``
+   * - ``vaa``
+     - 1.632 / 0.712
+     - 0.834 / 0.342
+   * - ``vaa_eco1``
+     - 1.632 / 0.712
+     - 0.840 / 0.344
+   * - ``vaa_eco2``
+     - 1.646 / 0.718
+     - 0.848 / 0.347
+   * - ``vaa140``
+     - 1.647 / 0.710
+     - 0.810 / 0.338
+   * - ``vaa140_eco1``
+     - 1.648 / 0.710
+     - 0.810 / 0.338
+   * - ``vaa140_eco2``
+     - 1.659 / 0.714
+     - 0.823 / 0.343
+
+In ``views/vaa_eco1/vaa_func_slow.sdc`` every APB delay and those of ``scan_in[0]`` and
+``scan_out[0]`` move by 5 ps against ``vaa``'s, with the ``pclk`` mean (0.834 to
+0.840 ns), and the reference register changes from ``u_cdc.access_wdata[10]`` to
+``u_cdc.access_addr[6]``. No ``pclk`` net was routed again. ECO 1 tapped the scan enable
+of the ``pclk`` flops (``net11738``) for its new flop, and the new route of that net runs
+beside the tree net ``clknet_2_0__f_pclk``. Its coupling to that net rose from 2.2 to
+18.3 fF (73.4 to 83.5 fF in all), which delays every ``pclk`` leaf. At the fast corner the
+move is 2 ps. In ``vaa140_eco1`` neither mean moved by more than 1 ps. In the ECO 2
+levels every tree net keeps its wiring, and the branches to the spare clock buffers and
+the new wires beside the trees move the means by 11 to 14 ps at the slow corner and 3 to
+6 ps at the fast one.
+
+The abstracts of the ECO levels list the supply pins ``VDD`` and ``VSS`` first, and
+``vaa``'s and ``vaa140``'s last, because the layout tool writes the pins in the order of
+the database, and an ECO level's database is read back from its DEF. A text compare at the
+chip then shows the supply pins' 338 lines moved between two abstracts that ``make
+check-drop-in`` finds equal. The released views stay as they are, and ``vaa_eco2``'s and
+``vaa140_eco2``'s abstracts are those of their ECO 1 levels byte for byte. Compare
+abstracts with the drop-in check, or pin by pin.
+
 Known gaps
 ----------
 

@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds ECO 2 to both ECO 1 levels: spare cells in the base layers, so that a
+fault found after the chip's tape-out can be mended in the metal layers alone. 53 clusters
+of 37 cells stand on a staggered grid over the core, each with two scan flops, gates,
+multiplexers, buffers, two hold delay cells, an antenna diode, tie cells and two clock
+buffers. Every input is tied within its cluster, every output is open, and each
+cluster's flops are clocked from the free-running tree through a leaf of their own. The
+levels are ``vaa_eco2`` and ``vaa140_eco2``. The function, ports, pins, outline, abstract
+and supply pins stay those of ECO 1, and the chip takes a new GDS, netlist, SPEF, Liberty
+and hand-off SDCs, and the spare list (:doc:`integration`, section ECO 2). ``vaa``,
+``vaa140``, ``vaa_eco1`` and ``vaa140_eco1`` stay as release 1.3 made them, and their
+routed DEFs rebuild byte for byte.
+
+Release 1.4 is not made yet. Run ``023`` signed off both ECO 2 levels with ``--record``
+from a clean clone of commit ``75dc99e``: SIGNOFF PASS at the normal bars, the kit's extra
+DRC rules included, and every own check passed (``runs/023-record-eco2.rst``). On its way
+it rebuilt the routed DEFs of ``vaa``, ``vaa140``, ``vaa_eco1`` and ``vaa140_eco1`` byte
+for byte as release 1.3's. ``vaa_eco2`` meets 8.51 ns with +0.993 ns of setup and
++0.118 ns of hold slack, ``vaa140_eco2`` meets 7.14 ns with +0.290 ns and +0.066 ns. The
+release run, ``make signoff SIGNOFF_ARGS=--release`` over the six levels from a clean
+clone of the release commit, follows.
+
+* One script, ``eco/eco2_spare_cells/edit.tcl``, inserts the spares into both ECO 1
+  databases. Cells take fill sites first and a decap cell only where a cluster needs its
+  room, never abut a decap cell, and keep off the Metal1 and Metal2 of clock and port
+  nets. No cell of release 1.3 moves, is removed or resized.
+* The tie nets and spare clock nets are routed with every other net held. Each tree net
+  that a spare clock buffer joins keeps its wiring and gains a branch from its driver,
+  routed in a round of its own.
+* Each ECO 2 level has a sign-off configuration with its grade's limits, a ``[frozen]``
+  table that keeps ports, netlist, clock tree, placement, pins, pin order and outline
+  except ``spare*``, targets for the cells added and the nets rerouted, and two faults of
+  its own.
+* ``make check-spare`` holds each ECO 2 layout to the plan of its spares, and its
+  self-test fails on an open input, a flop on an SRAM branch and a cluster short of a
+  kind. The clock-tree check leaves the spare flops out of the insertion and the skew,
+  and the floorplan check leaves them out of the scan coverage and shows them apart from
+  the utilization bound.
+* ``make signoff`` signs off the six levels, the ECO 2 levels in a third round, and CI
+  runs the early sign-off of every ECO level on its synthesized netlist.
+
 Release 1.3
 -----------
 
