@@ -744,9 +744,9 @@ The spare flops' clock pins and their two clock buffers a cluster, with the long
 between them, add 0.8 to 1.0 mW of clock power, and the flops' own clock pins 0.4 to
 0.5 mW more of sequential power: 7.7% and 7.9% in all. Timing moved by no more than
 20 ps either way, and hold at the fast corner fell by 8 ps on ``vaa140_eco2``. The
-sign-off's own clock-skew figure counts the spare
-flops and reads 1.44 ns on ``vaa_eco2`` and 1.21 ns on ``vaa140_eco2`` (0.17 and 0.33 ns
-on the ECO 1 levels); its clock checks passed.
+sign-off's own clock-skew figure counts the spare flops and reads 1.44 ns on
+``vaa_eco2`` and 1.21 ns on ``vaa140_eco2`` (0.17 and 0.33 ns on the ECO 1 levels); its
+clock checks passed.
 
 Views of the ECO levels
 -----------------------
@@ -778,7 +778,7 @@ its reference register and the mean in its comments.
      - 1.648 / 0.710
      - 0.810 / 0.338
    * - ``vaa140_eco2``
-     - 1.659 / 0.714
+     - 1.658 / 0.713
      - 0.823 / 0.343
 
 In ``views/vaa_eco1/vaa_func_slow.sdc`` every APB delay and those of ``scan_in[0]`` and
@@ -790,8 +790,8 @@ beside the tree net ``clknet_2_0__f_pclk``. Its coupling to that net rose from 2
 18.3 fF (73.4 to 83.5 fF in all), which delays every ``pclk`` leaf. At the fast corner the
 move is 2 ps. In ``vaa140_eco1`` neither mean moved by more than 1 ps. In the ECO 2
 levels every tree net keeps its wiring, and the branches to the spare clock buffers and
-the new wires beside the trees move the means by 11 to 14 ps at the slow corner and 3 to
-6 ps at the fast one.
+the new wires beside the trees move the means by 8 to 14 ps at the slow corner and 3 to
+6 ps at the fast one, against the ECO 1 levels.
 
 The abstracts of the ECO levels list the supply pins ``VDD`` and ``VSS`` first, and
 ``vaa``'s and ``vaa140``'s last, because the layout tool writes the pins in the order of
