@@ -718,27 +718,29 @@ below clock gates, and the tree's leaves that drive flops alone are few, far apa
 nearly all full (67 of 106 with eight sinks on ``vaa_eco1``). Each cluster therefore gets
 a leaf of its own, through two clock buffers. The first joins the net of the tree above
 the leaves whose driver is nearest the cluster, is a buffer of strength 4 or more, and
-stays within the fanout limit of 8 with it. The second stands in the cluster and drives
-its two flops and nothing else. That net must reach the clock port through
+stays within the fanout limit of 8 with it. That net must reach the clock port through
 clock buffers alone, below the tree's top three levels, and feed no early SRAM branch,
 SRAM or flop. A gated leaf would clock the flop only with its gate's enable, and in
 ``vaa140`` the bank reads keep only about 20 ps over their designed offset, which a few
-femtofarads on that branch would take.
+femtofarads on that branch would take. The second clock buffer stands in the cluster and
+drives its two flops and nothing else.
 
 The first clock buffer stands next to the driver of the net that it joins, on free sites
 away from clock wiring. That net keeps its wiring and gains only a short branch from its
 driver, so no arrival of the tree moves by more than a few picoseconds. The branch takes
 an access point of its own on the driver's output pin, which is why the driver must be a
-buffer of strength 4 or more: a ``sg13g2_buf_2`` had no free one left. The long wire runs between the two clock buffers, up to about 550 um, over
-the 400 um bound of ``vaa140`` on unbuffered wire. Its transition stops at the second
-buffer's input, since with one buffer the longest leaves reached 278 ps at the flops'
-clock pins, against the sign-off's 150 ps. The cluster nearest the APB logic (``c18``)
-takes ``pclk`` in the same way. The spare flops arrive from 0.9 to 2.3 ns at the slow
-corner, against 1.45 to 1.78 ns for the functional flops, because the nets that they join
-stand at different heights of the tree and their clock buffers and long wire come on
-top. No path reaches them, so the clock-tree check leaves them out of the insertion and
-the skew, and the spare list gives each flop's clock net and its insertion delay at both
-corners, so that a fix that uses one can be timed before its route.
+buffer of strength 4 or more: a ``sg13g2_buf_2`` had no free one left. The long wire runs
+between the two clock buffers, up to about 550 um, over the 400 um bound of ``vaa140`` on
+unbuffered wire. Its transition stops at the second buffer's input, since with one buffer
+the longest leaves reached 278 ps at the flops' clock pins, against the sign-off's 150 ps.
+The cluster nearest the APB logic (``c18``) takes ``pclk`` in the same way.
+
+The spare flops arrive from 0.9 to 2.3 ns at the slow corner, against 1.45 to 1.78 ns for
+the functional flops, because the nets that they join stand at different heights of the
+tree and their clock buffers and long wire come on top. No path reaches them, so the
+clock-tree check leaves them out of the insertion and the skew, and the spare list gives
+each flop's clock net and its insertion delay at both corners, so that a fix that uses one
+can be timed before its route.
 
 Reset and scan
 ~~~~~~~~~~~~~~
