@@ -1,0 +1,20 @@
+Release 1.4, first attempt
+==========================
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of commit ``05e5982``, the
+intended release commit, with an empty build folder, an empty home folder and the
+installed tools only. It rebuilt both grades and signed off ``vaa`` and ``vaa140`` side by
+side. ``vaa`` ended with SIGNOFF PASS at the release bars (32 passed, faults 12 of 12,
+record 17 of 17). ``vaa140`` passed every check but one, record 17 of 17 included, and
+ended with SIGNOFF FAIL: its fault check could not copy the project, because the disk ran
+out while both levels' faults made their copies::
+
+    ERROR faults       0 of 12 items passed, 108 s
+            error swapped_south_pins: the project could not be copied: [Errno 28] No space left on device: '/work/release-1.4/build/vaa140/flow/final.gds' -> ...
+    SIGNOFF FAIL vaa140 (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+    SIGNOFF PASS vaa: 32 passed; not applicable: frozen, levels
+
+About 45 GB were free when the faults began. The build folders of older clones were
+deleted during the run, which left 84 GB free for the levels still to come, but the
+release needs all six levels to pass in one run, so it is to be run again with the disk
+cleared first.
