@@ -15,6 +15,13 @@ out while both levels' faults made their copies::
     SIGNOFF PASS vaa: 32 passed; not applicable: frozen, levels
 
 About 45 GB were free when the faults began. The build folders of older clones were
-deleted during the run, which left 84 GB free for the levels still to come, but the
-release needs all six levels to pass in one run, so it is to be run again with the disk
-cleared first.
+deleted during the run, which left 84 GB free for the levels still to come. Every own
+check of ``vaa`` and ``vaa140`` passed. The ECO 1 levels then ended with SIGNOFF PASS at
+the release bars (33 passed each, faults 2 of 2, record 17 of 17)::
+
+    SIGNOFF PASS vaa_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS vaa140_eco1: 33 passed; not applicable: levels
+
+The routed DEFs of the four levels came out byte for byte as release 1.3's (MD5
+``b232067f…``, ``d6ca736f…``, ``de02aabe…``, ``661650f6…``). The release needs all six
+levels to pass in one run, so it is to be run again with the disk cleared first.
