@@ -22,6 +22,15 @@ the release bars (33 passed each, faults 2 of 2, record 17 of 17)::
     SIGNOFF PASS vaa_eco1: 33 passed; not applicable: levels
     SIGNOFF PASS vaa140_eco1: 33 passed; not applicable: levels
 
-The routed DEFs of the four levels came out byte for byte as release 1.3's (MD5
-``b232067f…``, ``d6ca736f…``, ``de02aabe…``, ``661650f6…``). The release needs all six
-levels to pass in one run, so it is to be run again with the disk cleared first.
+The ECO 2 levels, in the third round, also ended with SIGNOFF PASS at the release bars,
+33 passed each: frozen 8 of 8, goals 9 of 9, faults 3 of 3 and record 17 of 17 against
+run ``023``::
+
+    SIGNOFF PASS vaa_eco2: 33 passed; not applicable: levels
+    SIGNOFF PASS vaa140_eco2: 33 passed; not applicable: levels
+
+The routed DEFs of the four levels of release 1.3 came out byte for byte as that
+release's (MD5 ``b232067f…``, ``d6ca736f…``, ``de02aabe…``, ``661650f6…``), and those of
+the ECO 2 levels as run ``023``'s (``0f7401ba…``, ``8b1b0a41…``). Five of the six levels
+passed; the release needs all six to pass in one run, so it is to be run again with the
+disk cleared first.
