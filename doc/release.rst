@@ -23,9 +23,9 @@ it rebuilt the routed DEFs of ``vaa``, ``vaa140``, ``vaa_eco1`` and ``vaa140_eco
 for byte as release 1.3's. ``vaa_eco2`` meets 8.51 ns with +0.993 ns of setup and
 +0.118 ns of hold slack, ``vaa140_eco2`` meets 7.14 ns with +0.290 ns and +0.066 ns. The
 first release run, ``make signoff SIGNOFF_ARGS=--release`` over the six levels from a
-clean clone of ``05e5982``, signed off ``vaa``, but ``vaa140``'s fault check could not copy
-the project when the disk ran out (``runs/024-release-1.4-attempt.rst``). The release run
-is to be repeated.
+clean clone of ``05e5982``, gave SIGNOFF PASS on five levels, but ``vaa140``'s fault check
+could not copy the project when the disk ran out (``runs/024-release-1.4-attempt.rst``).
+The release run is to be repeated.
 
 * One script, ``eco/eco2_spare_cells/edit.tcl``, inserts the spares into both ECO 1
   databases. Cells take fill sites first and a decap cell only where a cluster needs its
