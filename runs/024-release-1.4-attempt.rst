@@ -15,8 +15,8 @@ out while both levels' faults made their copies::
     SIGNOFF PASS vaa: 32 passed; not applicable: frozen, levels
 
 About 45 GB were free when the faults began. The build folders of older clones were
-deleted during the run, which left 84 GB free for the levels still to come. Every own
-check of ``vaa`` and ``vaa140`` passed. The ECO 1 levels then ended with SIGNOFF PASS at
+deleted during the run, which left 84 GB free for the levels still to come. The ECO 1
+levels then ended with SIGNOFF PASS at
 the release bars (33 passed each, faults 2 of 2, record 17 of 17)::
 
     SIGNOFF PASS vaa_eco1: 33 passed; not applicable: levels
@@ -31,6 +31,6 @@ run ``023``::
 
 The routed DEFs of the four levels of release 1.3 came out byte for byte as that
 release's (MD5 ``b232067f…``, ``d6ca736f…``, ``de02aabe…``, ``661650f6…``), and those of
-the ECO 2 levels as run ``023``'s (``0f7401ba…``, ``8b1b0a41…``). Five of the six levels
-passed; the release needs all six to pass in one run, so it is to be run again with the
-disk cleared first.
+the ECO 2 levels as run ``023``'s (``0f7401ba…``, ``8b1b0a41…``). Every own check of all six levels passed. The run took 3 h 00 min, and ``make`` exited
+with 2, for ``vaa140``'s sign-off alone. Five of the six levels passed; the release needs
+all six to pass in one run, so it is to be run again with the disk cleared first.
