@@ -47,3 +47,9 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 024-release-1.4-attempt,vaa140_eco1,05e5982,make signoff --release from a clean clone (passed),0.274,0.0,0.074,0,0,1462688
 024-release-1.4-attempt,vaa_eco2,05e5982,make signoff --release from a clean clone (passed),0.993,0.0,0.118,0,0,1466716
 024-release-1.4-attempt,vaa140_eco2,05e5982,make signoff --release from a clean clone (passed),0.290,0.0,0.066,0,0,1487594
+025-release-1.4,vaa,df90cf2,release 1.4 (make signoff --release from a clean clone),0.974,0.0,0.119,0,0,1441349
+025-release-1.4,vaa140,df90cf2,release 1.4 (make signoff --release from a clean clone),0.267,0.0,0.074,0,0,1462251
+025-release-1.4,vaa_eco1,df90cf2,release 1.4 (make signoff --release from a clean clone),0.974,0.0,0.120,0,0,1441810
+025-release-1.4,vaa140_eco1,df90cf2,release 1.4 (make signoff --release from a clean clone),0.274,0.0,0.074,0,0,1462688
+025-release-1.4,vaa_eco2,df90cf2,release 1.4 (make signoff --release from a clean clone),0.993,0.0,0.118,0,0,1466716
+025-release-1.4,vaa140_eco2,df90cf2,release 1.4 (make signoff --release from a clean clone),0.290,0.0,0.066,0,0,1487594
