@@ -16,16 +16,18 @@ and hand-off SDCs, and the spare list (:doc:`integration`, section ECO 2). ``vaa
 ``vaa140``, ``vaa_eco1`` and ``vaa140_eco1`` stay as release 1.3 made them, and their
 routed DEFs rebuild byte for byte.
 
-Release 1.4 is not made yet. Run ``023`` signed off both ECO 2 levels with ``--record``
-from a clean clone of commit ``75dc99e``: SIGNOFF PASS at the normal bars, the kit's extra
-DRC rules included, and every own check passed (``runs/023-record-eco2.rst``). On its way
-it rebuilt the routed DEFs of ``vaa``, ``vaa140``, ``vaa_eco1`` and ``vaa140_eco1`` byte
-for byte as release 1.3's. ``vaa_eco2`` meets 8.51 ns with +0.993 ns of setup and
-+0.118 ns of hold slack, ``vaa140_eco2`` meets 7.14 ns with +0.290 ns and +0.066 ns. The
-first release run, ``make signoff SIGNOFF_ARGS=--release`` over the six levels from a
-clean clone of ``05e5982``, gave SIGNOFF PASS on five levels, but ``vaa140``'s fault check
-could not copy the project when the disk ran out (``runs/024-release-1.4-attempt.rst``).
-The release run is to be repeated.
+Release 1.4 is commit ``df90cf2``. ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of it rebuilt both grades and signed off all six levels, each with SIGNOFF PASS at
+the release bars, every figure within the record and every fault caught, followed by
+every one of the project's own checks (run ``025``, ``runs/025-release-1.4.rst``). The
+routed DEFs of ``vaa``, ``vaa140``, ``vaa_eco1`` and ``vaa140_eco1`` rebuilt byte for byte
+as release 1.3's, and those of the ECO 2 levels as those of the record, run ``023``
+(``--record`` from a clean clone of commit ``75dc99e``, ``runs/023-record-eco2.rst``).
+``vaa_eco2`` meets 8.51 ns with +0.993 ns of setup and +0.118 ns of hold slack,
+``vaa140_eco2`` meets 7.14 ns with +0.290 ns and +0.066 ns. The spares add 1.21 mW and
+1.51 mW to the power on the workload at the slow corner (17.09 and 20.65 mW). An
+earlier release run from commit ``05e5982`` lost ``vaa140``'s fault check to a full disk
+(``runs/024-release-1.4-attempt.rst``).
 
 * One script, ``eco/eco2_spare_cells/edit.tcl``, inserts the spares into both ECO 1
   databases. Cells take fill sites first and a decap cell only where a cluster needs its
