@@ -167,10 +167,11 @@ Traffic
 -------
 
 * The write stream is never backpressured. Its average rate must hold over
-  every half: a half with 24 detections must last at least about 1,600
-  cycles plus one cycle for each beat that the DSP refuses. Detections of a
-  half that is rewritten before they are drained are sent and flagged as
-  overrun (``OVERRUN_COUNT``, ``OVERRUN_TAG``).
+  every half: a half with 24 detections must last at least 1,650 cycles at
+  ``LANES`` = 4 (3,250 at ``LANES`` = 2), plus one cycle for each beat that
+  the DSP refuses. Detections of a half that is rewritten before they are
+  drained are sent and flagged as overrun (``OVERRUN_COUNT``,
+  ``OVERRUN_TAG``).
 * A receiver may wait for ``snap_tvalid`` before raising ``snap_tready``.
 * Coefficients can be written only with ``CTRL.RUN`` at 0 and the block
   idle. Software clears RUN, polls ``STATUS.IDLE``, loads the matrix and

@@ -113,10 +113,12 @@ been taken, so ``det_ready`` stays low once that many are inside.
 Stale data (overrun). A detection is stamped with its half's generation
 and complete flag in the first cycle that it is offered (the cycle where
 ``det_valid`` rises, or the cycle after the previous transfer with
-``det_valid`` still high). Its snapshot is marked overrun when the half was
-incomplete at that stamp, or when one of its eight words is read while the
-half is incomplete or has another generation. An overrun snapshot is still
-sent, with the data read. A detection that waits at the port while its half
+``det_valid`` still high). A detection offered before edge 3 of a core
+reset is stamped at edge 3, when both halves are incomplete, so it is
+flagged. Its snapshot is marked overrun when the half was incomplete at
+that stamp, or when one of its eight words is read while the half is
+incomplete or has another generation. An overrun snapshot is still sent,
+with the data read. A detection that waits at the port while its half
 is rewritten is therefore flagged.
 
 A read that overlaps the first words of a new pass of its half may be
@@ -165,9 +167,9 @@ refused beat. A low ``snap_tready`` with no beat presented costs nothing.
 
 Capacity. Up to 24 detections of one half are drained while the writer
 fills the other half at the average rate (1,024 words in 4,096 cycles).
-Draining 24 snapshots takes about 1,600 cycles with ``snap_tready`` high,
-so the shortest half that the block tolerates with 24 detections is 1,600
-cycles plus one cycle per refused beat. A stream that returns to a half
+With ``snap_tready`` high, the shortest half that the block tolerates with
+24 detections is 1,650 cycles at ``LANES`` = 4 (3,250 at ``LANES`` = 2),
+plus one cycle for every refused beat. A stream that returns to a half
 sooner can overrun detections of that half, which are then flagged.
 
 Overrun flag on ``snap_tuser[7]`` (ECO 1)
@@ -318,8 +320,9 @@ APB3 (``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
 where ``psel`` and ``penable`` are high and no response is pending, so the
 setup phase is not required. ``pready`` is high for one cycle at the end
 and ``prdata`` is valid with it on reads (0 on writes and errors). Every
-register lives in the core domain, so an access takes about eight
-``pclk`` cycles. Byte addresses, with ``paddr[1:0]`` ignored:
+register lives in the core domain. An access ends at most 12 ``pclk``
+cycles after its access phase begins, with the clocks as rated and no
+reset near. Byte addresses, with ``paddr[1:0]`` ignored:
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +394,10 @@ register lives in the core domain, so an access takes about eight
 Bits that no field names read as 0 and ignore writes. A snapshot uses the
 matrix and ``PHASE_SCALE`` in force at its first staging read. A write to
 a read-only register and an access to any other address end with PSLVERR
-and change nothing. Register values are kept through an APB
-reset. A core reset returns every register above to its reset value.
+and change nothing. Each counter, OVERRUN_TAG and each STATUS bit changes
+within four ``clk_core`` cycles of the port event that it reports. Register
+values are kept through an APB reset. A core reset returns every register
+above to its reset value.
 
 Resets
 ------

@@ -85,11 +85,12 @@ waits while ``CTRL.RUN`` is 0.
 Gather
 ~~~~~~
 
-A detection is stamped at the first edge at which it is offered. Its flag
-starts as "half not complete" and then collects every ``pass_start`` of its
-half while it waits at the port (one flop), in the four-entry queue, and in
-a read context until its last read is scheduled. The flag moves to the
-slot one edge later, before the slot's last word is written. A half can only become incomplete through a new pass, so this
+A detection is stamped at the first edge at which it is offered out of
+reset. Its flag starts as "half not complete" and then collects every
+``pass_start`` of its half while it waits at the port (one flop), in the
+four-entry queue, and in a read context until its last read is scheduled.
+The flag moves to the slot one edge later, before the slot's last word is
+written. A half can only become incomplete through a new pass, so this
 equals the check at each of the eight reads that the interface asks for.
 ``det_ready`` is registered and is low when the queue will be full after
 the current edge. It is cleared by the synchronized reset and by
@@ -206,12 +207,12 @@ The counters step their upper 16 bits on a registered flag that says the
 lower 16 bits are all ones, which keeps every carry chain to 16 bits and
 never shows a value that the counter did not hold.
 
-A register access takes about five to six ``pclk`` cycles from the access
-phase to ``pready``. A coefficient access is passed to the pipeline as a
-one-cycle ``coef_req`` when RUN is 0 and IDLE is 1, and is answered at
-``coef_ack``. The held fields stay stable from ``coef_req`` to
-``coef_ack``. Read data is forced to 0 for writes and errors in the core,
-so the APB side copies it unchanged.
+An access ends with ``pready`` at phase 4, and the slave starts the next
+one only once phase 6 has left the handshake idle. A coefficient access is
+passed to the pipeline as a one-cycle ``coef_req`` when RUN is 0 and IDLE
+is 1, and phase 3 waits for its ``coef_ack``. The held fields stay stable
+from ``coef_req`` to ``coef_ack``. Read data is forced to 0 for writes and
+errors in the core, so the APB side copies it unchanged.
 
 The crossing paths are the two levels, which pass ``vaa_sync``, the core's
 synchronized reset into ``pclk`` (also through ``vaa_sync``), and the held

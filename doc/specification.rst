@@ -93,9 +93,11 @@ drained while the writer fills the other half. With 24 detections the array
 is busy 24 x 64 = 1,536 cycles at L = 4 (3,072 at L = 2), which leaves
 about 2,500 cycles a half for pipeline latency and for cycles held by the
 stall. The shortest half that the block tolerates with 24 detections is
-therefore about 1,600 cycles, plus one cycle for every refused beat. A
-stream that writes a half in one 1,024-cycle burst and returns at once
-leaves time for about 15 snapshots, and the rest are flagged as overrun.
+therefore 1,650 cycles at ``LANES`` = 4 (3,250 at ``LANES`` = 2), plus one
+cycle for every refused beat. A stream that writes a half in one
+1,024-cycle burst and returns at once flags only the detections of that
+half whose words are not all read when it returns (one of 24 offered as the
+burst starts, at four lanes).
 
 Arithmetic
 ----------
