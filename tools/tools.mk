@@ -40,8 +40,8 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_STAGE) $(SYNTH_DIR)/reference.v tools/e
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml
 	touch $@
 
-# Self-test of an ECO level's equivalence: its grade's routed netlist, which lacks the
-# change, must differ from the patched RTL
+# Self-test of an ECO level's equivalence: the routed netlist of a level without its
+# change (EQUIVALENCE_SELFTEST_NETLIST) must differ from the patched RTL
 EQUIVALENCE_SELFTEST_DIR = $(FLOW_DIR)/equivalence_selftest
 
 .PHONY: selftest-equivalence
