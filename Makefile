@@ -5,7 +5,8 @@
 # vaa_eco1 and vaa140_eco1 are ECO 1 on each grade's routed database: its RTL, model and
 # testbench changes are patches in eco/, applied to a copy in the level's build folder.
 # vaa_eco2 and vaa140_eco2 are ECO 2, spare cells added to the routed database of each ECO 1
-# level, with ECO 1's patches and no change of function.
+# level, with ECO 1's patches and no change of function. vaa_eco3 and vaa140_eco3 are ECO 3,
+# a metal-only change of each ECO 2 level's routed database, with the patches of ECO 1 and 3.
 #
 # A stage reruns only when the content of its inputs changes. Each stage has a key file
 # that holds a checksum of its inputs and of the tool versions, and the key is rewritten
@@ -19,7 +20,8 @@ SHELL := /bin/bash
 GRADES := vaa vaa140
 ECO1_LEVELS := vaa_eco1 vaa140_eco1
 ECO2_LEVELS := vaa_eco2 vaa140_eco2
-ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS)
+ECO3_LEVELS := vaa_eco3 vaa140_eco3
+ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS)
 LEVELS := $(GRADES) $(ECO_LEVELS)
 LEVEL ?= vaa
 include flow/levels/$(LEVEL).mk
@@ -35,6 +37,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 ifdef ECO
 ECO_DIR := eco/$(ECO)
 ECO_PATCH_DIR ?= $(ECO_DIR)
+ECO_PATCH_DIRS ?= $(ECO_PATCH_DIR)
 ECO_BASE ?= $(ECO_GRADE)
 ECO_FINISH ?= flow/eco_finish.tcl
 ECO_SOURCE := $(BUILD)/source
@@ -135,7 +138,7 @@ endif
 # built first if it is missing, and the changed nets are routed with every other net's
 # wiring held. From route.odb on, the stages are those of a grade.
 ifdef ECO
-ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_PATCHES := $(foreach dir,$(ECO_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
 
 $(ECO_SOURCE)/inputs.key: force
 	$(call content_key,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv)) tb/vaa_tb.sv $(sort $(wildcard model/*.py)))
@@ -172,7 +175,7 @@ eco-source: $(ECO_SOURCE)/applied
 # which the ECO bench dropped, and more seeds of the flagged random backpressure. The seed
 # changes only the timing of the write stream, the detections and TREADY, so every run
 # checks against the same cases.
-ECO_BENCH_RUNS := backpressure:2 backpressure_flag:2 backpressure_flag:3 backpressure_flag:4 \
+ECO_BENCH_RUNS ?= backpressure:2 backpressure_flag:2 backpressure_flag:3 backpressure_flag:4 \
                   backpressure_flag:5 backpressure_flag:6
 ECO_BENCH_FILES = SIM_BUILD=$(1) RTL_FILES="$(2)" TB_FILES=$(ECO_SOURCE)/tb/vaa_tb.sv
 
@@ -180,9 +183,19 @@ ECO_BENCH_FILES = SIM_BUILD=$(1) RTL_FILES="$(2)" TB_FILES=$(ECO_SOURCE)/tb/vaa_
 check-eco-bench: $(ECO_SOURCE)/applied
 	$(MAKE) tb-run $(call ECO_BENCH_FILES,$(BUILD)/tb,$(RTL)) BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
-# The patched testbench on the unpatched RTL
+# The patched testbench on the RTL without the level's own change: the unpatched RTL, or
+# the patched copy with ECO_SELFTEST_REVERSE taken out again
+ECO_SELFTEST_RUN ?= backpressure_flag:2
+ECO_SELFTEST_SAYS ?= backpressure_flag seed 2 *plain *FAIL
+ECO_SELFTEST_RTL = $(if $(ECO_SELFTEST_REVERSE),$(patsubst rtl/%,$(SELFTEST_DIR)/eco_source/rtl/%,$(sort $(wildcard rtl/*.sv))),$(sort $(wildcard rtl/*.sv)))
+
 selftest-eco-bench: $(ECO_SOURCE)/applied
-	$(call expect_failure,eco_bench,$(MAKE) tb-run $(call ECO_BENCH_FILES,$(SELFTEST_DIR)/eco_bench,$(sort $(wildcard rtl/*.sv))) BENCH_RUNS=backpressure_flag:2,backpressure_flag seed 2 *plain *FAIL)
+ifdef ECO_SELFTEST_REVERSE
+	rm -rf $(SELFTEST_DIR)/eco_source && mkdir -p $(SELFTEST_DIR)/eco_source
+	cp -r $(ECO_SOURCE)/rtl $(SELFTEST_DIR)/eco_source/
+	patch -R -d $(SELFTEST_DIR)/eco_source -p1 --no-backup-if-mismatch < $(ECO_SELFTEST_REVERSE)
+endif
+	$(call expect_failure,eco_bench,$(MAKE) tb-run $(call ECO_BENCH_FILES,$(SELFTEST_DIR)/eco_bench,$(ECO_SELFTEST_RTL)) BENCH_RUNS=$(ECO_SELFTEST_RUN),$(ECO_SELFTEST_SAYS))
 
 $(ECO_START):
 	$(MAKE) LEVEL=$(ECO_BASE) final
@@ -304,7 +317,8 @@ include flow/views.mk
 # Sign-off of the routed block, from a clean build
 # The grades are rebuilt first, since each ECO 1 level starts from its grade's database.
 # Then the levels run two at a time, each with its whole sign-off and then the project's own
-# checks, the ECO 2 levels last, since each starts from an ECO 1 level's database. Four sign-offs side by side need more than the machine's 47 GB, and the kernel
+# checks, the ECO 2 and ECO 3 levels last, since each starts from the database of the level
+# before it. Four sign-offs side by side need more than the machine's 47 GB, and the kernel
 # stopped all four. Every part runs even when an earlier one fails, and the target fails
 # if any did. Power and drop run again at the typical and fast corners for the supply
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -325,6 +339,7 @@ signoff:
 	$(MAKE) -k -j2 $(addprefix rebuild-,$(GRADES)) || status=1; \
 	$(MAKE) -k -j2 $(addprefix signoff-,$(GRADES) $(ECO1_LEVELS)) || status=1; \
 	$(MAKE) -k -j2 $(addprefix signoff-,$(ECO2_LEVELS)) || status=1; \
+	$(MAKE) -k -j2 $(addprefix signoff-,$(ECO3_LEVELS)) || status=1; \
 	exit $$status
 
 $(addprefix rebuild-,$(LEVELS)):

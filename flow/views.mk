@@ -79,16 +79,18 @@ $(VIEW_DIR)/vaa_top_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(VIEW_D
 	  grep -v '^/\* generated-by:' $@.derated; } > $@
 	rm $@.raw $@.derated
 
-# Spare list of a spare-cell ECO, with each flop's clock insertion delay at both corners
+# Spare list of a level with spare cells, with each flop's clock insertion delay at both corners
+SPARE_TOOLS := eco/eco2_spare_cells
+
 $(VIEW_DIR)/spare_delays_slow.txt $(VIEW_DIR)/spare_delays_fast.txt: $(VIEW_DIR)/spare_delays_%.txt: \
-    $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(ECO_DIR)/spare_delays.tcl
+    $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(SPARE_TOOLS)/spare_delays.tcl
 	@mkdir -p $(dir $@)
-	FLOW_BUILD=$(FLOW_DIR) VIEW_CORNER=$* SPARE_DELAYS=$@ $(LAYOUT) $(ECO_DIR)/spare_delays.tcl 2>&1 | tee $(VIEW_DIR)/spare_delays_$*.log
+	FLOW_BUILD=$(FLOW_DIR) VIEW_CORNER=$* SPARE_DELAYS=$@ $(LAYOUT) $(SPARE_TOOLS)/spare_delays.tcl 2>&1 | tee $(VIEW_DIR)/spare_delays_$*.log
 
 # The edit writes the list beside its database
 $(FLOW_DIR)/spares.txt: $(FLOW_DIR)/eco_edit.odb ;
 
 $(VIEW_DIR)/spares.txt: $(FLOW_DIR)/spares.txt $(VIEW_DIR)/spare_delays_slow.txt $(VIEW_DIR)/spare_delays_fast.txt \
-    $(ECO_DIR)/spare_list.py
-	$(PYTHON_EXE) $(ECO_DIR)/spare_list.py $(FLOW_DIR)/spares.txt $(VIEW_DIR)/spare_delays_slow.txt \
+    $(SPARE_TOOLS)/spare_list.py
+	$(PYTHON_EXE) $(SPARE_TOOLS)/spare_list.py $(FLOW_DIR)/spares.txt $(VIEW_DIR)/spare_delays_slow.txt \
 	    $(VIEW_DIR)/spare_delays_fast.txt $@
