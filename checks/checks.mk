@@ -220,8 +220,9 @@ SPARE_BAD = $(SELFTEST_DIR)/spare
 
 .PHONY: check-spare selftest-spare
 
+# A level with a metal fix names the cells whose pins the fix moved, from its edit's record.
 check-spare:
-	$(SPARE_CHECK) --def $(CHECK_LAYOUT)
+	$(SPARE_CHECK) --def $(CHECK_LAYOUT) $(SPARE_USED)
 
 # Copies of the layout with one spare input open, one spare flop clocked from the net on an
 # SRAM's clock pin, and one cluster short of an xor2
@@ -233,6 +234,9 @@ selftest-spare:
 	$(call expect_failure,spare_open_input,$(SPARE_CHECK) --def $(SPARE_BAD)/open_input.def,FAIL  ties: spare_c07_nand2_2 B is open)
 	$(call expect_failure,spare_sram_clock,$(SPARE_CHECK) --def $(SPARE_BAD)/sram_clock.def,FAIL  clock: spare_c07_flop_1 CLK is on .*an SRAM branch)
 	$(call expect_failure,spare_short_kind,$(SPARE_CHECK) --def $(SPARE_BAD)/short_kind.def,FAIL  names and counts: c07 has 1 xor2. not 2)
+ifdef SPARE_USED
+	$(call expect_failure,spare_used,$(SPARE_CHECK) --def $(CHECK_LAYOUT),FAIL  ties: )
+endif
 
 # Hand-off views
 # The text views as committed, read back against the routed block and into an empty top.

@@ -221,7 +221,7 @@ def reach(layout, middles):
     return distances
 
 
-def tie_faults(layout, clusters):
+def tie_faults(layout, clusters, used):
     faults, fanouts = [], {}
 
     # Inputs
@@ -230,6 +230,8 @@ def tie_faults(layout, clusters):
             if kind in TIES:
                 continue
             for name in names:
+                if name in used:
+                    continue
                 for pin in layout.signal_pins(name, "input"):
                     if (kind, pin) in (("flop", "CLK"), ("clock", "A")):
                         continue
@@ -259,19 +261,22 @@ def tie_faults(layout, clusters):
                     faults.append(f"tie net {net} has {len(layout.drivers(net))} drivers")
                 if len(sinks) > TIE_FANOUT:
                     faults.append(f"tie net {net} has {len(sinks)} sinks, limit {TIE_FANOUT}")
-                strangers = [f"{instance} {sink}" for instance, sink in sinks if cluster_of(instance) != cluster]
+                strangers = [f"{instance} {sink}" for instance, sink in sinks
+                             if cluster_of(instance) != cluster and instance not in used]
                 if strangers:
                     faults.append(f"tie net {net} reaches {', '.join(strangers)}, outside {cluster}")
     return faults, fanouts
 
 
-def output_faults(layout, clusters):
+def output_faults(layout, clusters, used):
     faults = []
     for kinds in clusters.values():
         for kind, names in kinds.items():
             if kind in TIES or kind == "clock":
                 continue
             for name in names:
+                if name in used:
+                    continue
                 faults += [f"{name} {pin} drives {layout.net(name, pin)}" for pin in layout.signal_pins(name, "output")
                            if layout.net(name, pin) is not None]
     return sorted(faults)
@@ -391,7 +396,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="the cell LEF, for sizes and pin directions")
+    parser.add_argument("--used", nargs="*", default=[],
+                        help="cells whose pins a metal fix moved: spares that it took, and cells that it tied")
     arguments = parser.parse_args()
+    used = set(arguments.used)
 
     _, masters = design.read_lef(arguments.lef)
     layout = Layout(arguments.layout, masters)
@@ -428,9 +436,13 @@ def main():
                    f"limit {REACH:.0f} um")
 
     # Ties and open outputs
-    faults, fanouts = tie_faults(layout, clusters)
+    missing = sorted(name for name in used if name not in layout.components)
+    rules.report("used cells", [f"{name} is not in the layout" for name in missing])
+    if used:
+        summary.append(f"used        {len(used)} cells of a metal fix: {', '.join(sorted(used))}")
+    faults, fanouts = tie_faults(layout, clusters, used)
     rules.report("ties", faults)
-    rules.report("outputs", output_faults(layout, clusters))
+    rules.report("outputs", output_faults(layout, clusters, used))
     if fanouts:
         largest = max(fanouts, key=fanouts.get)
         summary.append(f"tie nets    {len(fanouts)}, largest fanout {fanouts[largest]} ({largest}), "
