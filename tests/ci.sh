@@ -45,8 +45,13 @@ step eco1-source make LEVEL=vaa_eco1 eco-source
 step eco1-function signoff run signoff/vaa_eco1.toml --only lock,design,bench --out build/signoff/ci-function-vaa_eco1
 step eco1-bench-seeds make LEVEL=vaa_eco1 check-eco-bench selftest-eco-bench
 
+# ECO 3: its patch and bench test after ECO 1's, and the test on the RTL without it
+step eco3-source make LEVEL=vaa_eco3 eco-source
+step eco3-function signoff run signoff/vaa_eco3.toml --only lock,design,bench --out build/signoff/ci-function-vaa_eco3
+step eco3-bench-seeds make LEVEL=vaa_eco3 check-eco-bench selftest-eco-bench
+
 # Constraints of every ECO level on its synthesized netlist, since CI places none of them
-for level in vaa_eco1 vaa140_eco1 vaa_eco2 vaa140_eco2; do
+for level in vaa_eco1 vaa140_eco1 vaa_eco2 vaa140_eco2 vaa_eco3 vaa140_eco3; do
     step $level-synthesis make LEVEL=$level synth
     step $level-early signoff run signoff/$level.toml --early build/$level/synth/vaa_top.v --out build/signoff/ci-early-$level
 done
