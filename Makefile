@@ -68,8 +68,20 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A metal-only ECO's netlist for the equivalence is the synthesis of the level it starts
+# from, with the same change made by a script (ECO_SYNTH_EDIT) and that synthesis's stages
+ifdef ECO_SYNTH_EDIT
+ECO_SYNTH_BASE := build/$(ECO_BASE)/synth
+
+$(SYNTH_DIR)/inputs.key: $(ECO_SYNTH_BASE)/vaa_top.v $(RTL) force
+	$(call content_key,$(ECO_SYNTH_BASE)/vaa_top.v $(RTL) $(FUNC_SDC) $(LAYOUT_SETUP) $(ECO_SYNTH_EDIT))
+
+$(ECO_SYNTH_BASE)/vaa_top.v:
+	$(MAKE) LEVEL=$(ECO_BASE) synth
+else
 $(SYNTH_DIR)/inputs.key: $(RTL) force
 	$(call content_key,$(RTL) $(FUNC_SDC) tools/synth.tcl)
+endif
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/vaa_top.v force
 	$(call content_key,$(SYNTH_DIR)/vaa_top.v $(FUNC_SDC) $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/vaa.pins)
@@ -110,9 +122,17 @@ $(FLOW_DIR)/fill.key: $(FLOW_DIR)/final.gds force
 	$(call content_key,$(FLOW_DIR)/final.gds flow/fill.py)
 
 # Stages
+ifdef ECO_SYNTH_EDIT
+$(SYNTH_DIR)/vaa_top.v: $(SYNTH_DIR)/inputs.key
+	rm -rf $(SYNTH_DIR)/stages
+	cp -r $(ECO_SYNTH_BASE)/stages $(SYNTH_DIR)/stages
+	ECO_START=$(ECO_SYNTH_BASE)/vaa_top.v ECO_SYNTH_OUTPUT=$@ FLOW_BUILD=$(SYNTH_DIR) \
+	    $(LAYOUT) $(ECO_SYNTH_EDIT) 2>&1 | tee $(SYNTH_DIR)/synth.log
+else
 $(SYNTH_DIR)/vaa_top.v: $(SYNTH_DIR)/inputs.key
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIS) $(SYNTH_DIR) $(firstword $(FUNC_SDC)) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+endif
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/vaa_top.v \

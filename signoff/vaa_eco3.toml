@@ -114,7 +114,10 @@ reason = "registers are 32-bit words, so APB's byte offset within a word is igno
 # placement, clock tree, ports and pins are those of vaa_eco2. The connections that change are
 # the reset and data pins of the synchronizer, the input and output of the spare inverter
 # and the two gates that read the synchronizer; the edit lists them in its record. The
-# synthesized netlist is that of the patched RTL.
+# synthesized netlist is that of the ECO 2 level with the same change, made by
+# eco/eco3_core_ready/synth_edit.tcl, since a new synthesis of the patched RTL rebuilds
+# parts of the multipliers and their equivalence with the routed netlist stays undecided.
+# rtl compares the routed netlist with the patched RTL itself.
 [frozen]
 start = "build/vaa_eco2/flow/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]

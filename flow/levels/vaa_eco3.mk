@@ -8,6 +8,7 @@ ECO_GRADE := vaa
 ECO_BASE := vaa_eco2
 ECO_START := build/vaa_eco2/flow/final.odb
 ECO_REPAIR := no
+ECO_SYNTH_EDIT := eco/eco3_core_ready/synth_edit.tcl
 ECO_EDIT_FILES := build/vaa_eco2/flow/spares.txt
 LEVEL_BUILD := build/vaa_eco3
 VIEW_TEXT_DIR := views/vaa_eco3
