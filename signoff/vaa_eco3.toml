@@ -160,7 +160,7 @@ fails = "equiv"
 # The synchronizer cleared by the APB reset again, in the patched RTL
 [[fault]]
 name = "core_ready_from_apb_reset"
-build = "patch -R -d build/vaa_eco3/source -p1 < eco/eco3_core_ready/rtl.patch"
+build = "python3 tests/faults/core_ready_from_apb_reset.py build/vaa_eco3/source/rtl/vaa_top.sv"
 fails = "bench"
 
 # A cell of the start one site to the east
