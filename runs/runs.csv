@@ -53,3 +53,7 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 025-release-1.4,vaa140_eco1,df90cf2,release 1.4 (make signoff --release from a clean clone),0.274,0.0,0.074,0,0,1462688
 025-release-1.4,vaa_eco2,df90cf2,release 1.4 (make signoff --release from a clean clone),0.993,0.0,0.118,0,0,1466716
 025-release-1.4,vaa140_eco2,df90cf2,release 1.4 (make signoff --release from a clean clone),0.290,0.0,0.066,0,0,1487594
+026-eco3 first trial,vaa_eco3,uncommitted,routed (flow timing),0.96,0.0,0.12,0,,1466716
+026-eco3 first trial,vaa140_eco3,uncommitted,routed (flow timing),0.29,0.0,0.07,0,,1487594
+026-record-eco3,vaa_eco3,1827388,signed off with --record in the clean clone,0.993,0.0,0.118,0,0,1466716
+026-record-eco3,vaa140_eco3,1827388,signed off with --record in the clean clone,0.290,0.0,0.066,0,0,1487594

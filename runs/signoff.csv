@@ -59,6 +59,21 @@ vaa140_eco2,setup_slack_ns,0.289964
 vaa140_eco2,synth_cells,35976
 vaa140_eco2,timed_endpoints,19223
 vaa140_eco2,wire_length_um,2.65988e+06
+vaa140_eco3,bench_drained_per_half,24
+vaa140_eco3,bench_snapshot_interval_cycles,64
+vaa140_eco3,cell_area_um2,735717
+vaa140_eco3,core_area_um2,2.46766e+06
+vaa140_eco3,die_area_um2,2.49519e+06
+vaa140_eco3,excepted_endpoints,610
+vaa140_eco3,exceptions,12
+vaa140_eco3,hold_slack_ns,0.065833
+vaa140_eco3,max_delays_ns,10.71
+vaa140_eco3,period_ns,7.14
+vaa140_eco3,power_mw,20.6472
+vaa140_eco3,setup_slack_ns,0.289964
+vaa140_eco3,synth_cells,35978
+vaa140_eco3,timed_endpoints,19222
+vaa140_eco3,wire_length_um,2.65993e+06
 vaa_eco1,bench_drained_per_half,24
 vaa_eco1,bench_snapshot_interval_cycles,64
 vaa_eco1,cell_area_um2,689933
@@ -89,3 +104,18 @@ vaa_eco2,setup_slack_ns,0.993222
 vaa_eco2,synth_cells,35790
 vaa_eco2,timed_endpoints,19223
 vaa_eco2,wire_length_um,2.63024e+06
+vaa_eco3,bench_drained_per_half,24
+vaa_eco3,bench_snapshot_interval_cycles,64
+vaa_eco3,cell_area_um2,714839
+vaa_eco3,core_area_um2,2.46766e+06
+vaa_eco3,die_area_um2,2.49519e+06
+vaa_eco3,excepted_endpoints,610
+vaa_eco3,exceptions,12
+vaa_eco3,hold_slack_ns,0.117953
+vaa_eco3,max_delays_ns,12.51
+vaa_eco3,period_ns,8.51
+vaa_eco3,power_mw,17.0853
+vaa_eco3,setup_slack_ns,0.993222
+vaa_eco3,synth_cells,35792
+vaa_eco3,timed_endpoints,19222
+vaa_eco3,wire_length_um,2.63035e+06
