@@ -776,3 +776,7 @@ A fix changes only metal and vias, so each spare is used where it stands:
   SRAM input;
 * an antenna violation on a new long wire: hop to a higher layer near the gate, or cut
   the diode from its tie and join it to the net.
+
+ECO 3 is such a fix. It takes an inverter of cluster ``c10`` and ties a flop's data to
+that cluster's tie-high cell, which keeps tying the cluster's reset pins
+(:doc:`integration`, ECO 3).

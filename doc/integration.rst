@@ -749,6 +749,71 @@ sign-off's own clock-skew figure counts the spare flops and reads 1.44 ns on
 ``vaa_eco2`` and 1.21 ns on ``vaa140_eco2`` (0.17 and 0.33 ns on the ECO 1 levels); its
 clock checks passed.
 
+ECO 3: APB access in a core reset
+---------------------------------
+
+ECO 3 mends the answer to an APB access that starts at edge 3 or 4 after an APB reset
+while the core is still held in reset. In the levels before it such an access is handed
+to the core and holds the APB bus until the core reset ends, so a system that releases
+``rst_core_n`` through a register on the same bus would never release it. From ECO 3 on
+it ends with PSLVERR at once, like any access that starts while the core is in reset,
+and an access after an APB reset alone is carried out as before (:doc:`interface`,
+Resets). The register map, the traffic rules, the port budgets and every other port
+behave as in ECO 2.
+
+The change is made in the metal layers alone, on the routed database of each ECO 2
+level, as the levels ``vaa_eco3`` and ``vaa140_eco3``. The two flops of the core-ready
+synchronizer take their reset from the nearest net of the core's reset tree in place of
+the APB reset, the first flop's data is tied to the tie-high cell of spare cluster
+``c10``, and a spare inverter of the same cluster turns their output back into the level
+that the APB slave's two gates read. No cell is added, moved, removed or resized, the
+base layers are those of ECO 2, and nine nets carry new wiring. The RTL change and the
+new bench test are patches in ``eco/eco3_core_ready/``, applied after those of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - ``vaa_eco3``
+     - ``vaa140_eco3``
+   * - inverter, used
+     - ``spare_c10_inv_3``
+     - ``spare_c10_inv_2``
+   * - tie-high, which still ties its cluster's reset pins and now the flop
+     - ``spare_c10_tiehi_1``
+     - ``spare_c10_tiehi_1``
+
+The spare list of each ECO 3 level leaves the used inverter out. The chip takes these
+views again, for both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``vaa_eco3`` (117.5 MHz)
+     - ``vaa140_eco3`` (140 MHz)
+   * - GDS, netlist, SPEF
+     - ``make LEVEL=vaa_eco3 views``
+     - ``make LEVEL=vaa140_eco3 views``
+   * - Liberty, slow and fast; hand-off SDC, four; spare list
+     - ``views/vaa_eco3/``
+     - ``views/vaa140_eco3/``
+   * - abstract and pin file
+     - identical to ``vaa_eco2``'s
+     - identical to ``vaa140_eco2``'s
+
+The core's synchronized reset now clears two ``pclk`` flops directly. That path from
+``clk_core`` into ``pclk`` is held by the same one-period maximum delay as the other
+crossings between the clocks, and its release reaches the APB slave through the
+synchronizer's two flops.
+
+From the sign-off of each ECO 2 level (run ``023``) to that of its ECO 3 level (run
+``026``), setup and hold slack, the clock insertion and skew, the power on the workload
+and the static IR drop stayed as the table of ECO 2 gives them. The mean ``pclk`` arrival
+at the port registers moved by 1 ps on ``vaa_eco3`` (Views of the ECO levels below). The
+new reset path into the synchronizer has over 5.8 ns of recovery slack under that
+maximum delay at the slow corner.
+
 Views of the ECO levels
 -----------------------
 
@@ -772,6 +837,9 @@ its reference register and the mean in its comments.
    * - ``vaa_eco2``
      - 1.646 / 0.718
      - 0.848 / 0.347
+   * - ``vaa_eco3``
+     - 1.646 / 0.718
+     - 0.849 / 0.347
    * - ``vaa140``
      - 1.647 / 0.710
      - 0.810 / 0.338
@@ -779,6 +847,9 @@ its reference register and the mean in its comments.
      - 1.648 / 0.710
      - 0.810 / 0.338
    * - ``vaa140_eco2``
+     - 1.658 / 0.713
+     - 0.823 / 0.343
+   * - ``vaa140_eco3``
      - 1.658 / 0.713
      - 0.823 / 0.343
 
@@ -792,14 +863,16 @@ beside the tree net ``clknet_2_0__f_pclk``. Its coupling to that net rose from 2
 move is 2 ps. In ``vaa140_eco1`` neither mean moved by more than 1 ps. In the ECO 2
 levels every tree net keeps its wiring, and the branches to the spare clock buffers and
 the new wires beside the trees move the means by 8 to 14 ps at the slow corner and 3 to
-6 ps at the fast one, against the ECO 1 levels.
+6 ps at the fast one, against the ECO 1 levels. ECO 3 routes no clock net, and the new
+reset wires beside the ``pclk`` tree move its mean on ``vaa_eco3`` by 1 ps.
 
 The abstracts of the ECO levels list the supply pins ``VDD`` and ``VSS`` first, and
 ``vaa``'s and ``vaa140``'s last, because the layout tool writes the pins in the order of
 the database, and an ECO level's database is read back from its DEF. A text compare at the
 chip then shows the supply pins' 338 lines moved between two abstracts that ``make
 check-drop-in`` finds equal. The released views stay as they are, and ``vaa_eco2``'s and
-``vaa140_eco2``'s abstracts are those of their ECO 1 levels byte for byte. Compare
+``vaa140_eco2``'s abstracts are those of their ECO 1 levels byte for byte, and the ECO 3
+levels' those of their ECO 2 levels. Compare
 abstracts with the drop-in check, or pin by pin.
 
 Known gaps

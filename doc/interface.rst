@@ -414,11 +414,14 @@ Core reset alone (``rst_core_n`` low while ``presetn`` stays high):
 * Stream words are dropped until edge 3. ``det_ready`` rises after
   edge 3 at the earliest.
 * An APB access that starts while the core is in reset, as seen through
-  the synchronizer in the ``pclk`` domain, ends with PSLVERR. An access
-  that was already handed to the core finishes once the core leaves reset
-  or, if the core had answered it, at once. A write then lands exactly as
-  written and a read returns a value that the register held during the
-  access.
+  the synchronizer in the ``pclk`` domain, ends with PSLVERR, at every edge
+  after an APB reset too. An access that was already handed to the core
+  finishes once the core leaves reset or, if the core had answered it, at
+  once. A write then lands exactly as written and a read returns a value
+  that the register held during the access. In the levels before ECO 3 an
+  access whose access phase falls on edge 3 or 4 after an APB reset, with
+  the core still in reset, is handed to the core and ends only after the
+  core reset.
 
 APB reset alone (``presetn`` low while ``rst_core_n`` stays high):
 

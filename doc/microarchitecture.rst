@@ -215,8 +215,9 @@ from ``coef_req`` to ``coef_ack``. Read data is forced to 0 for writes and
 errors in the core, so the APB side copies it unchanged.
 
 The crossing paths are the two levels, which pass ``vaa_sync``, the core's
-synchronized reset into ``pclk`` (also through ``vaa_sync``), and the held
-fields in both directions, which are read only while their level is up.
+synchronized reset, which clears the core-ready synchronizer in ``pclk`` (see
+Resets), and the held fields in both directions, which are read only while
+their level is up.
 The held fields change at least two cycles of the reading clock before
 they are used, which is what the one-period ``set_max_delay`` on the
 crossings relies on.
@@ -241,9 +242,10 @@ whose fan-out reaches an SRAM pin changes only on a clock edge.
      - synchronized core reset and ``rst_core_n``
    * - ``pready``, ``pslverr``, ``prdata``
      - synchronized APB reset and ``presetn``
-   * - ``request``, the ``acknowledge`` synchronizer, the core reset
-       synchronizer in ``pclk``
+   * - ``request``, the ``acknowledge`` synchronizer
      - synchronized APB reset
+   * - the core-ready synchronizer in ``pclk``
+     - synchronized core reset, at once
    * - ``acknowledge``, the ``request`` synchronizer, control of the core
        side
      - synchronized core reset
@@ -262,10 +264,21 @@ still be in the middle of a coefficient access whose request has gone. It
 finishes that access without raising the acknowledge, so that a request
 raised after the reset is never answered with the old read data.
 
-The synchronizer that shows the core's reset in ``pclk`` resets to "out of
-reset". An access in the first cycles after an APB reset alone is then
-forwarded and not refused, and an access that is forwarded while the core
-is in fact in reset finishes once the core leaves it.
+The core-ready synchronizer shows the core's reset state in ``pclk``. It has
+the form of a reset synchronizer: the core's synchronized reset clears both
+flops at once, the first flop's data is tied high, and ``core_ready`` rises
+two ``pclk`` edges after the core leaves reset. An APB reset does not touch
+it, so an access at any edge after an APB reset sees the core as it is, and
+one that starts while the core is in reset ends with PSLVERR at once. With
+``test_mode`` high the flops follow ``rst_core_n`` directly, like the core's
+own flops.
+
+The ``acknowledge`` synchronizer does start from the APB reset's value, but
+that value is the core's too by the time the APB side leaves reset. The
+request falls as the APB reset is asserted, and the core drops the
+acknowledge within four ``clk_core`` cycles of that (34 ns at 117.5 MHz),
+while the APB side stays in reset for at least three ``pclk`` cycles
+(60 ns).
 
 Clock gates
 ~~~~~~~~~~~

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds ECO 3 to both ECO 2 levels. An APB access whose access phase falls on
+edge 3 or 4 after an APB reset, while the core is still held in reset, now ends with
+PSLVERR at once. Release 1.4 handed it to the core, so it held the APB bus until the core
+reset ended. The core-ready synchronizer in the ``pclk`` domain is cleared by the core's
+synchronized reset in place of the APB reset, in the form of a reset synchronizer. The
+change is made in the metal layers alone, with one spare inverter and a spare tie-high
+cell of ECO 2, as the levels ``vaa_eco3`` and ``vaa140_eco3``. The function is otherwise
+that of ECO 2, and the ports, pins, outline, abstract, supply pins and base layers stay
+as they were. The chip takes a new GDS, netlist, SPEF, Liberty, hand-off SDCs and spare
+list (:doc:`integration`, section ECO 3). The six levels of release 1.4 are unchanged.
+
+Release 1.5 is commit ``17fbb77``. ``make -k -j2 signoff-vaa_eco3 signoff-vaa140_eco3
+SIGNOFF_ARGS=--release`` from a clean clone of it rebuilt every level on the way and
+signed off both ECO 3 levels, each with SIGNOFF PASS at the release bars, every figure
+within the record and every fault caught, followed by every one of their own checks (run
+``027``, ``runs/027-release-1.5.rst``). The six routed DEFs of release 1.4 rebuilt byte
+for byte, and those levels keep the sign-off of run ``025``. The record of the ECO 3
+levels is run ``026`` (``--record`` from a clean clone of commit ``1827388``,
+``runs/026-eco3.rst``). ``vaa_eco3`` meets 8.51 ns with +0.993 ns of setup and +0.118 ns
+of hold slack, ``vaa140_eco3`` meets 7.14 ns with +0.290 ns and +0.066 ns, and the power
+on the workload is that of ECO 2 (17.09 and 20.65 mW).
+
+* The RTL change and the bench test are patches in ``eco/eco3_core_ready/``, applied
+  after ECO 1's. The new run ``apb_reset_in_core_reset`` places one access at edges 3, 4
+  and 5 after an APB reset inside a long core reset, with and without a setup phase, and
+  checks PSLVERR within four ``pclk`` cycles and every register after the core reset. It
+  also carries out accesses at edge 3 after an APB reset alone. It takes the place of
+  ``backpressure`` seed 1 in the sign-off's twelve runs, which ``make check-eco-bench``
+  runs beside the other seeds, and fails on the RTL without the patch
+  (``make selftest-eco-bench``).
+* One script, ``eco/eco3_core_ready/edit.tcl``, edits both ECO 2 databases. It moves
+  seven pins to other nets: the two flops' reset pins to the nearest net of the core's
+  reset tree, the first flop's data to the tie-high of cluster ``c10``, and the two APB
+  gates that read the flops to a spare inverter of ``c10``. Nine nets are routed again
+  with every other net held.
+* Each ECO 3 level has a sign-off configuration with its grade's limits, the crossing of
+  the core's reset into the synchronizer with its reason, a ``[frozen]`` table that keeps
+  ports, netlist, clock tree, placement, base layers, pins, pin order and outline except
+  the five cells whose pins moved, targets of no cell changed and at most ten nets
+  rerouted, and three faults of its own.
+* ``make check-spare`` takes the cells that a metal fix used from the edit's record, and
+  CI runs the ECO 3 bench with its self-test and the early sign-off of both ECO 3 levels.
+
 Release 1.4
 -----------
 
