@@ -38,14 +38,14 @@ and the write must read back.
      - pass, 0.41 s
 
 On the release RTL the bench stops at the first round. Run one at a time from a copy of
-the bench, the rounds at edges 3 and 4 failed with and without a setup phase, and those
-at edge 5 passed, as the fault report gives. With the stalled access let through, the
-release RTL answered it OKAY after the core reset and PHASE_SCALE read 0x2C3, the value
-of the refused write. On the patched RTL the twelve runs of the ECO 2 bench passed at
-both periods, and the new run passed in the four-state simulator and from random start
-states (``init1``, ``init2``).
-The sign-off holds twelve runs at most, so the new run takes the place of
-``backpressure`` seed 1, which ``make check-eco-bench`` now runs beside seed 2.
+the bench, the rounds at edges 3 and 4 failed with and without a setup phase, and those at
+edge 5 passed, since by then the synchronizer has sampled the core's reset. With the
+stalled access let through, the release RTL answered it OKAY after the core reset and
+PHASE_SCALE read 0x2C3, the value of the write that should have been refused. On the
+patched RTL the twelve runs of the ECO 2 bench passed at both periods, and the new run
+passed in the four-state simulator and from random start states (``init1``, ``init2``).
+The sign-off holds twelve runs at most, so the new run takes the place of ``backpressure``
+seed 1, which ``make check-eco-bench`` now runs beside seed 2.
 
 The edit
 --------
