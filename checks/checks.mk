@@ -22,15 +22,17 @@ FLOORPLAN_CHECK = timeout 600 $(CHECK_PYTHON) checks/floorplan_check.py --rtl $(
     --settings $(wildcard flow/*.tcl) $(LEVEL_SETTINGS) --liberty $(CHECK_LIBERTY) --lef $(CHECK_LEF)
 RESET_FANIN_CHECK = timeout 600 $(CHECK_PYTHON) checks/reset_fanin_check.py \
     --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
+RESET_DOMAIN_CHECK = timeout 600 $(CHECK_PYTHON) checks/reset_domain_check.py \
+    --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
 READY_FANOUT_CHECK = timeout 600 $(CHECK_PYTHON) checks/ready_fanout_check.py \
     --liberty $(CHECK_LIBERTY) --lef $(CHECK_SRAM_LEF)
 GRID_CURRENT_CHECK = timeout 600 $(CHECK_PYTHON) checks/grid_current_check.py \
     --lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
 SUPPLY_CHECK = timeout 600 $(CHECK_PYTHON) checks/supply_figures.py --def $(GRID_LAYOUT)
 
-.PHONY: check-floorplan check-reset-fanin check-ready-fanout check-grid-current check-clock-tree \
-        check-supply supply-corners supply-typ supply-fast check-top-metal \
-        check-selftest selftest-floorplan selftest-reset-fanin selftest-ready-fanout \
+.PHONY: check-floorplan check-reset-fanin check-reset-domain check-ready-fanout check-grid-current \
+        check-clock-tree check-supply supply-corners supply-typ supply-fast check-top-metal \
+        check-selftest selftest-floorplan selftest-reset-fanin selftest-reset-domain selftest-ready-fanout \
         selftest-grid-current selftest-clock-tree selftest-clock-offset selftest-supply selftest-top-metal
 
 check-floorplan:
@@ -39,6 +41,13 @@ check-floorplan:
 check-reset-fanin:
 	@failed=0; for netlist in $(CHECK_NETLISTS); do \
 	  $(RESET_FANIN_CHECK) --netlist $$netlist || failed=1; \
+	done; exit $$failed
+
+# Every flop's asynchronous reset and set in functional mode comes from its own clock domain,
+# through that domain's reset port or its synchronized reset
+check-reset-domain:
+	@failed=0; for netlist in $(CHECK_NETLISTS); do \
+	  $(RESET_DOMAIN_CHECK) --netlist $$netlist || failed=1; \
 	done; exit $$failed
 
 check-ready-fanout:
@@ -154,6 +163,12 @@ selftest-reset-fanin:
 	$(CHECK_PYTHON) checks/make_bad_inputs.py reset $(SYNTH_DIR)/vaa_top.v \
 	  $(SELFTEST_DIR)/vaa_top_port_reset.v $(CHECK_LIBERTY) $(CHECK_SRAM_LEF)
 	$(call expect_failure,reset_fanin,$(RESET_FANIN_CHECK) --netlist $(SELFTEST_DIR)/vaa_top_port_reset.v,RESET_B from rst_core_n$$)
+
+# A netlist whose core-ready synchronizer, clocked by pclk, is cleared by the core's reset
+selftest-reset-domain:
+	@test -n "$(RESET_DOMAIN_SELFTEST_NETLIST)" || \
+	  { echo "selftest: RESET_DOMAIN_SELFTEST_NETLIST names no netlist"; exit 1; }
+	$(call expect_failure,reset_domain,$(RESET_DOMAIN_CHECK) --netlist $(RESET_DOMAIN_SELFTEST_NETLIST),FAIL  u_core_ready_sync\.stage[12].* (pclk) RESET_B from clk_core)
 
 selftest-ready-fanout:
 	@mkdir -p $(SELFTEST_DIR)
