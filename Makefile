@@ -7,6 +7,8 @@
 # vaa_eco2 and vaa140_eco2 are ECO 2, spare cells added to the routed database of each ECO 1
 # level, with ECO 1's patches and no change of function. vaa_eco3 and vaa140_eco3 are ECO 3,
 # a metal-only change of each ECO 2 level's routed database, with the patches of ECO 1 and 3.
+# vaa_eco4 and vaa140_eco4 are ECO 4, a metal-only change of each ECO 3 level's routed
+# database, with the patches of ECO 1, 3 and 4.
 #
 # A stage reruns only when the content of its inputs changes. Each stage has a key file
 # that holds a checksum of its inputs and of the tool versions, and the key is rewritten
@@ -21,7 +23,8 @@ GRADES := vaa vaa140
 ECO1_LEVELS := vaa_eco1 vaa140_eco1
 ECO2_LEVELS := vaa_eco2 vaa140_eco2
 ECO3_LEVELS := vaa_eco3 vaa140_eco3
-ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS)
+ECO4_LEVELS := vaa_eco4 vaa140_eco4
+ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO4_LEVELS)
 LEVELS := $(GRADES) $(ECO_LEVELS)
 LEVEL ?= vaa
 include flow/levels/$(LEVEL).mk
@@ -204,7 +207,7 @@ check-eco-bench: $(ECO_SOURCE)/applied
 	$(MAKE) tb-run $(call ECO_BENCH_FILES,$(BUILD)/tb,$(RTL)) BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
 # The patched testbench on the RTL without the level's own change: the unpatched RTL, or
-# the patched copy with ECO_SELFTEST_REVERSE taken out again
+# the patched copy with the patches of ECO_SELFTEST_REVERSE taken out again, in that order
 ECO_SELFTEST_RUN ?= backpressure_flag:2
 ECO_SELFTEST_SAYS ?= backpressure_flag seed 2 *plain *FAIL
 ECO_SELFTEST_RTL = $(if $(ECO_SELFTEST_REVERSE),$(patsubst rtl/%,$(SELFTEST_DIR)/eco_source/rtl/%,$(sort $(wildcard rtl/*.sv))),$(sort $(wildcard rtl/*.sv)))
@@ -213,7 +216,9 @@ selftest-eco-bench: $(ECO_SOURCE)/applied
 ifdef ECO_SELFTEST_REVERSE
 	rm -rf $(SELFTEST_DIR)/eco_source && mkdir -p $(SELFTEST_DIR)/eco_source
 	cp -r $(ECO_SOURCE)/rtl $(SELFTEST_DIR)/eco_source/
-	patch -R -d $(SELFTEST_DIR)/eco_source -p1 --no-backup-if-mismatch < $(ECO_SELFTEST_REVERSE)
+	for patch in $(ECO_SELFTEST_REVERSE); do \
+	  patch -R -d $(SELFTEST_DIR)/eco_source -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 endif
 	$(call expect_failure,eco_bench,$(MAKE) tb-run $(call ECO_BENCH_FILES,$(SELFTEST_DIR)/eco_bench,$(ECO_SELFTEST_RTL)) BENCH_RUNS=$(ECO_SELFTEST_RUN),$(ECO_SELFTEST_SAYS))
 
@@ -337,7 +342,7 @@ include flow/views.mk
 # Sign-off of the routed block, from a clean build
 # The grades are rebuilt first, since each ECO 1 level starts from its grade's database.
 # Then the levels run two at a time, each with its whole sign-off and then the project's own
-# checks, the ECO 2 and ECO 3 levels last, since each starts from the database of the level
+# checks, the ECO 2, 3 and 4 levels last, since each starts from the database of the level
 # before it. Four sign-offs side by side need more than the machine's 47 GB, and the kernel
 # stopped all four. Every part runs even when an earlier one fails, and the target fails
 # if any did. Power and drop run again at the typical and fast corners for the supply
@@ -360,6 +365,7 @@ signoff:
 	$(MAKE) -k -j2 $(addprefix signoff-,$(GRADES) $(ECO1_LEVELS)) || status=1; \
 	$(MAKE) -k -j2 $(addprefix signoff-,$(ECO2_LEVELS)) || status=1; \
 	$(MAKE) -k -j2 $(addprefix signoff-,$(ECO3_LEVELS)) || status=1; \
+	$(MAKE) -k -j2 $(addprefix signoff-,$(ECO4_LEVELS)) || status=1; \
 	exit $$status
 
 $(addprefix rebuild-,$(LEVELS)):
@@ -407,6 +413,7 @@ spare-picture: $(FLOW_DIR)/final.gds $(VIEW_DIR)/spares.txt
 include checks/checks.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/sweep.mk
 
 .PHONY: model ci
 

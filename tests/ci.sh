@@ -50,10 +50,24 @@ step eco3-source make LEVEL=vaa_eco3 eco-source
 step eco3-function signoff run signoff/vaa_eco3.toml --only lock,design,bench --out build/signoff/ci-function-vaa_eco3
 step eco3-bench-seeds make LEVEL=vaa_eco3 check-eco-bench selftest-eco-bench
 
+# ECO 4: its patch after those of ECO 1 and 3, the bench of ECO 3 on it, and that bench's
+# test on the RTL without ECO 3 and 4
+step eco4-source make LEVEL=vaa_eco4 eco-source
+step eco4-function signoff run signoff/vaa_eco4.toml --only lock,design,bench --out build/signoff/ci-function-vaa_eco4
+step eco4-bench-seeds make LEVEL=vaa_eco4 check-eco-bench selftest-eco-bench
+step eco4-reset-sweep make LEVEL=vaa_eco4 check-reset-sweep selftest-reset-sweep
+
 # Constraints of every ECO level on its synthesized netlist, since CI places none of them
-for level in vaa_eco1 vaa140_eco1 vaa_eco2 vaa140_eco2 vaa_eco3 vaa140_eco3; do
+for level in vaa_eco1 vaa140_eco1 vaa_eco2 vaa140_eco2 vaa_eco3 vaa140_eco3 vaa_eco4 vaa140_eco4; do
     step $level-synthesis make LEVEL=$level synth
     step $level-early signoff run signoff/$level.toml --early build/$level/synth/vaa_top.v --out build/signoff/ci-early-$level
+done
+
+# Reset domains of the ECO 4 netlists, and of the ECO 3 netlist, which must fail
+for level in vaa_eco4 vaa140_eco4; do
+    step $level-reset-domain make LEVEL=$level check-reset-domain selftest-reset-domain \
+        CHECK_NETLISTS=build/$level/synth/vaa_top.v \
+        RESET_DOMAIN_SELFTEST_NETLIST=build/${level/eco4/eco3}/synth/vaa_top.v
 done
 
 if ((failed)); then
