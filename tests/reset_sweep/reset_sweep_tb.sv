@@ -1,4 +1,4 @@
-// Core reset swept against an APB write, on the APB side's netlist with slow-corner delays
+// Core reset swept against APB accesses, on the APB side's netlist with slow-corner delays
 `timescale 1ps/1ps
 
 module reset_sweep_tb;
@@ -19,9 +19,10 @@ module reset_sweep_tb;
   localparam logic [11:0] ADDR_FIXED = 12'h020;
   localparam logic [31:0] FIXED_VALUE = 32'h00C3_5A20;
   localparam logic [31:0] SWEEP_DATA = 32'h0000_DEAD;
+  localparam logic [31:0] SCALE_RESET = 32'd4;
 
-  // rst_core_n rises this many pclk cycles after E, long after the APB side has refused or
-  // taken the write, which it does within two edges
+  // rst_core_n rises about this many pclk cycles after rst_n falls, long after the APB side
+  // has refused or taken the write
   parameter int RELEASE_CYCLES = 200;
   localparam int TRANSFER_TIMEOUT = RELEASE_CYCLES + 100;
 
@@ -98,6 +99,7 @@ module reset_sweep_tb;
   // Core reset edges, seen on the wrapper's own rst_n
   longint last_core_rise = 0;
   longint rst_n_fall = 0;
+  longint rst_n_rise = 0;
   longint fall_delay = 0;
   longint rise_delay = 0;
 
@@ -108,6 +110,7 @@ module reset_sweep_tb;
       rst_n_fall = $time;
       fall_delay = $time - last_core_rise;
     end else if (dut.rst_n === 1'b1) begin
+      rst_n_rise = $time;
       rise_delay = $time - last_core_rise;
     end
   end
@@ -145,7 +148,7 @@ module reset_sweep_tb;
 
   always @(posedge clk_core or negedge rst_n) begin
     if (rst_n !== 1'b1) begin
-      scale_reg = 32'd4;
+      scale_reg = SCALE_RESET;
       scratch_reg = '0;
       reply <= #(REPLY_DELAY) 1'b0;
     end else begin
@@ -205,7 +208,10 @@ module reset_sweep_tb;
 
   // APB bridge
   // A transfer drives its phases DRIVE_DELAY after a pclk edge, and ends at the first edge
-  // that samples pready high. With setup at 0 the access phase is the first phase.
+  // that samples pready high (transfer_end). With setup at 0 the access phase is the first
+  // phase.
+  longint transfer_end = 0;
+
   task automatic apb_transfer(input bit setup, input logic [11:0] addr, input bit write,
                               input logic [31:0] data, output bit error, output logic [31:0] rdata,
                               output bit ended);
@@ -227,6 +233,7 @@ module reset_sweep_tb;
       cycles++;
       ended = pready === 1'b1;
     end
+    transfer_end = $time;
     error = pslverr;
     rdata = prdata;
     #(DRIVE_DELAY);
@@ -263,12 +270,50 @@ module reset_sweep_tb;
     repeat (6) @(posedge pclk);
   endtask
 
-  // One trial
+  // Stretch one low phase of clk_core while the block is idle, so that a later edge of it
+  // (core_edge) comes fall_delay before the planned fall of rst_n
+  task automatic place_core_edge(input longint fall_at, output longint core_edge);
+    longint first_rise;
+    @(posedge clk_core);
+    #1;
+    core_edge = fall_at - fall_delay;
+    first_rise = last_core_rise + CORE_PERIOD;
+    core_stretch = (core_edge - first_rise) % CORE_PERIOD;
+    first_rise += core_stretch;
+    if (core_edge - 2 * CORE_PERIOD < first_rise)
+      $fatal(1, "reset sweep: a fall of rst_n at %0d ps does not fit the plan", fall_at);
+  endtask
+
+  // rst_core_n falls in the low phase two edges before core_edge, so the reset synchronizer
+  // makes rst_n fall just after core_edge. It rises in a low phase too, so that rst_n rises
+  // two clk_core edges later and away from any pclk edge.
+  task automatic pulse_core_reset(longint core_edge);
+    longint release_edge;
+    #(core_edge - CORE_PERIOD - CORE_HALF / 2 - $time);
+    rst_core_n = 1'b0;
+
+    release_edge = core_edge + ((RELEASE_CYCLES * APB_PERIOD) / CORE_PERIOD) * CORE_PERIOD;
+    while (near_apb_rise(release_edge + rise_delay))
+      release_edge += CORE_PERIOD;
+    #(release_edge - CORE_PERIOD - CORE_HALF / 2 - $time);
+    rst_core_n = 1'b1;
+  endtask
+
+  function automatic string problem_text();
+    string text = problems[0];
+    for (int index = 1; index < problems.size(); index++)
+      text = {text, "; ", problems[index]};
+    if (problem_count > problems.size())
+      text = $sformatf("%s; %0d more", text, problem_count - problems.size());
+    return text;
+  endfunction
+
+  // First scenario: the core reset against a write, with presetn high throughout
   bit show_trials = 1'b0;
   int trials = 0;
   int failed_trials = 0;
 
-  task automatic run_trial(longint offset);
+  task automatic run_access_trial(longint offset);
     bit error;
     bit ended;
     logic [31:0] rdata;
@@ -277,8 +322,6 @@ module reset_sweep_tb;
     string write_outcome;
     longint edge_e;
     longint core_edge;
-    longint first_rise;
-    longint release_edge;
     longint read_from;
     longint trial_start;
     longint measured;
@@ -299,32 +342,12 @@ module reset_sweep_tb;
       problem($sformatf("configuration read %s, data %h", !ended ? "did not end" : error ? "PSLVERR" : "OKAY", rdata));
     repeat (3) @(posedge pclk);
 
-    // Stretch one low phase of clk_core so that one of its edges (core_edge) comes
-    // fall_delay before E - offset. rst_core_n falls in the low phase two edges before
-    // core_edge, so the reset synchronizer makes rst_n fall just after core_edge.
+    // rst_n falls offset before E
     edge_e = next_apb_rise($time) + PLAN_CYCLES * APB_PERIOD;
-    @(posedge clk_core);
-    #1;
-    core_edge = edge_e - offset - fall_delay;
-    first_rise = last_core_rise + CORE_PERIOD;
-    core_stretch = (core_edge - first_rise) % CORE_PERIOD;
-    first_rise += core_stretch;
-    if (core_edge - 2 * CORE_PERIOD < first_rise)
-      $fatal(1, "reset sweep: E - t of %0d ps does not fit the plan", offset);
+    place_core_edge(edge_e - offset, core_edge);
 
     fork
-      begin
-        #(core_edge - CORE_PERIOD - CORE_HALF / 2 - $time);
-        rst_core_n = 1'b0;
-
-        // rst_core_n rises in a low phase of clk_core, so that rst_n rises two clk_core
-        // edges later and away from any pclk edge
-        release_edge = core_edge + ((RELEASE_CYCLES * APB_PERIOD) / CORE_PERIOD) * CORE_PERIOD;
-        while (near_apb_rise(release_edge + rise_delay))
-          release_edge += CORE_PERIOD;
-        #(release_edge - CORE_PERIOD - CORE_HALF / 2 - $time);
-        rst_core_n = 1'b1;
-      end
+      pulse_core_reset(core_edge);
 
       // the write, with no setup phase, first sampled at E
       begin
@@ -369,24 +392,179 @@ module reset_sweep_tb;
     if (show_trials)
       $display("trial E-t %0d ps: write %s, %s", measured, write_outcome, problem_count ? "failed" : "passed");
     if (problem_count) begin
-      string text = problems[0];
-      for (int index = 1; index < problems.size(); index++)
-        text = {text, "; ", problems[index]};
-      if (problem_count > problems.size())
-        text = $sformatf("%s; %0d more", text, problem_count - problems.size());
       failed_trials++;
-      $display("FAIL  E-t %0d ps: write %s; %s", measured, write_outcome, text);
+      $display("FAIL  E-t %0d ps: write %s; %s", measured, write_outcome, problem_text());
+    end
+    carried_out.delete();
+  endtask
+
+  // Second scenario: an APB reset released as the core reset starts
+  // presetn is released half a period before edge 1, the first pclk edge that samples it
+  // high, and the APB side answers from edge 3. rst_n falls offset before edge 1, and a
+  // write to 0x008 has its access phase at edge 3, 4 or 5 (access_edge). It must be refused
+  // when rst_n was low at the edge two before its access phase.
+  localparam int PRESET_EDGES = 6;
+  localparam int RELEASE_PLAN_CYCLES = 10;
+  localparam int FIRST_ACCESS_EDGE = 3;
+  localparam int LAST_ACCESS_EDGE = 5;
+  localparam int REFUSE_CYCLES = 4;
+  localparam logic [31:0] RELEASE_DATA = 32'h0000_BEEF;
+
+  // Within this margin of that edge either outcome is right, because the first flop of the
+  // core-ready synchronizer may take the old or the new level of rst_n there.
+  localparam longint EITHER_MARGIN = 300;
+
+  // Outcomes of the passing trials by access edge, with the lead of the fall of rst_n on the
+  // edge two before
+  typedef struct {
+    int     count;
+    longint lead_min;
+    longint lead_max;
+  } outcome_t;
+
+  outcome_t refused[FIRST_ACCESS_EDGE:LAST_ACCESS_EDGE];
+  outcome_t taken[FIRST_ACCESS_EDGE:LAST_ACCESS_EDGE];
+  int failed_at[FIRST_ACCESS_EDGE:LAST_ACCESS_EDGE];
+
+  function automatic void count_outcome(ref outcome_t outcome, input longint lead);
+    if (outcome.count == 0 || lead < outcome.lead_min)
+      outcome.lead_min = lead;
+    if (outcome.count == 0 || lead > outcome.lead_max)
+      outcome.lead_max = lead;
+    outcome.count++;
+  endfunction
+
+  function automatic string describe_outcome(outcome_t outcome, string name);
+    return outcome.count ? $sformatf("%0d %s, lead %0d to %0d ps", outcome.count, name,
+                                     outcome.lead_min, outcome.lead_max)
+                         : $sformatf("0 %s", name);
+  endfunction
+
+  task automatic run_release_trial(longint offset, int access_edge);
+    bit error;
+    bit ended;
+    logic [31:0] rdata;
+    bit write_error;
+    bit write_ended;
+    bit write_taken;
+    longint write_end;
+    string write_outcome;
+    longint edge_1;
+    longint access_at;
+    longint core_edge;
+    longint read_from;
+    longint trial_start;
+    longint measured;
+    longint lead;
+    access_record_t found[$];
+
+    problems.delete();
+    problem_count = 0;
+    reset_both();
+    trial_start = $time;
+    checking = 1'b1;
+    repeat (3) @(posedge pclk);
+
+    edge_1 = next_apb_rise($time) + RELEASE_PLAN_CYCLES * APB_PERIOD;
+    access_at = edge_1 + (access_edge - 1) * APB_PERIOD;
+    place_core_edge(edge_1 - offset, core_edge);
+
+    fork
+      pulse_core_reset(core_edge);
+
+      begin
+        #(edge_1 - PRESET_EDGES * APB_PERIOD - APB_PERIOD / 2 - $time);
+        presetn = 1'b0;
+        #(PRESET_EDGES * APB_PERIOD);
+        presetn = 1'b1;
+      end
+
+      begin
+        #(access_at - APB_PERIOD - $time);
+        apb_transfer(1'b0, ADDR_SCALE, 1'b1, RELEASE_DATA, write_error, rdata, write_ended);
+        write_end = transfer_end;
+      end
+    join
+    measured = edge_1 - rst_n_fall;
+    lead = measured + (access_edge - FIRST_ACCESS_EDGE) * APB_PERIOD;
+    if (rst_n_fall < trial_start)
+      problem("rst_n did not fall");
+    write_taken = write_ended && !write_error;
+    write_outcome = !write_ended ? "open" : write_error ? "PSLVERR" : "OKAY";
+    if (!write_ended)
+      problem("the write did not end");
+    else if (lead > EITHER_MARGIN && !write_error)
+      problem($sformatf("the write ended OKAY, though rst_n fell %0d ps before edge %0d",
+                        lead, access_edge - 2));
+    if (write_ended && write_error && write_end > access_at + REFUSE_CYCLES * APB_PERIOD)
+      problem($sformatf("PSLVERR came %0d pclk cycles after the access phase",
+                        (write_end - access_at) / APB_PERIOD));
+
+    // the write's outcome in the core's log, up to the read
+    wait (rst_n === 1'b1);
+    @(posedge pclk);
+    read_from = $time + 2 * APB_PERIOD;
+    take_accesses(trial_start, read_from, found);
+    if (write_error && found.size() != 0)
+      problem($sformatf("the write ended with PSLVERR, yet the core carried out %s", describe_all(found)));
+    if (write_taken && (found.size() != 1 || !found[0].write || found[0].addr != ADDR_SCALE
+                        || found[0].data !== RELEASE_DATA || found[0].moment < rst_n_rise))
+      problem($sformatf("the write ended OKAY, and the core carried out %s", describe_all(found)));
+    if (write_taken && write_end < rst_n_rise)
+      problem("the write ended OKAY before the core left reset");
+
+    // the read of 0x020 right behind the write, then 0x008 read back
+    apb_transfer(1'b1, ADDR_FIXED, 1'b0, '0, error, rdata, ended);
+    if (!ended)
+      problem("the read of 0x020 did not end");
+    else if (error || rdata !== FIXED_VALUE)
+      problem($sformatf("the read of 0x020 ended %s with %h", error ? "PSLVERR" : "OKAY", rdata));
+    apb_transfer(1'b1, ADDR_SCALE, 1'b0, '0, error, rdata, ended);
+    if (!ended)
+      problem("the read of 0x008 did not end");
+    else if (error || rdata !== (write_taken ? RELEASE_DATA : SCALE_RESET))
+      problem($sformatf("the read of 0x008 ended %s with %h", error ? "PSLVERR" : "OKAY", rdata));
+    repeat (QUIET_CYCLES) @(posedge pclk);
+    take_accesses(read_from, $time, found);
+    if (found.size() != 2 || found[0].write || found[0].addr != ADDR_FIXED
+        || found[1].write || found[1].addr != ADDR_SCALE)
+      problem($sformatf("for the reads the core carried out %s", describe_all(found)));
+
+    if (measured != offset)
+      problem($sformatf("E1 - t measured %0d ps, planned %0d ps", measured, offset));
+
+    checking = 1'b0;
+    trials++;
+    if (problem_count)
+      failed_at[access_edge]++;
+    else if (write_error)
+      count_outcome(refused[access_edge], lead);
+    else
+      count_outcome(taken[access_edge], lead);
+    if (show_trials)
+      $display("trial E1-t %0d ps, edge %0d: write %s, %s", measured, access_edge, write_outcome,
+               problem_count ? "failed" : "passed");
+    if (problem_count) begin
+      failed_trials++;
+      $display("FAIL  E1-t %0d ps, edge %0d: write %s; %s", measured, access_edge, write_outcome,
+               problem_text());
     end
     carried_out.delete();
   endtask
 
   // Sweep
+  // +scenario=apb_release selects the second scenario, whose offset is E1 - t.
   initial begin
     longint from_ps;
     longint to_ps;
     longint step_ps;
+    string scenario;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "access";
+    if (scenario != "access" && scenario != "apb_release")
+      $fatal(1, "reset sweep: no scenario %s", scenario);
     if (!$value$plusargs("from_ps=%d", from_ps) || !$value$plusargs("to_ps=%d", to_ps))
-      $fatal(1, "reset sweep: +from_ps and +to_ps give the range of E - t");
+      $fatal(1, "reset sweep: +from_ps and +to_ps give the range of the offset");
     if (!$value$plusargs("step_ps=%d", step_ps))
       step_ps = 10;
     show_trials = $test$plusargs("show_trials");
@@ -394,11 +572,22 @@ module reset_sweep_tb;
     // power-up: every flop of the netlist starts unknown
     reset_both();
 
-    for (longint offset = from_ps; offset <= to_ps; offset += step_ps)
-      run_trial(offset);
-
-    $display("RESET SWEEP SLICE %0d to %0d ps: %0d trials, %0d failed", from_ps, to_ps, trials,
-             failed_trials);
+    if (scenario == "access") begin
+      for (longint offset = from_ps; offset <= to_ps; offset += step_ps)
+        run_access_trial(offset);
+      $display("RESET SWEEP SLICE %0d to %0d ps: %0d trials, %0d failed", from_ps, to_ps, trials,
+               failed_trials);
+    end else begin
+      for (longint offset = from_ps; offset <= to_ps; offset += step_ps)
+        for (int access_edge = FIRST_ACCESS_EDGE; access_edge <= LAST_ACCESS_EDGE; access_edge++)
+          run_release_trial(offset, access_edge);
+      for (int access_edge = FIRST_ACCESS_EDGE; access_edge <= LAST_ACCESS_EDGE; access_edge++)
+        $display("RESET SWEEP RELEASE EDGE %0d: %s; %s; %0d failed", access_edge,
+                 describe_outcome(refused[access_edge], "refused"),
+                 describe_outcome(taken[access_edge], "carried out"), failed_at[access_edge]);
+      $display("RESET SWEEP RELEASE SLICE %0d to %0d ps: %0d trials, %0d failed", from_ps, to_ps,
+               trials, failed_trials);
+    end
     if (trials == 0 || failed_trials != 0)
       $error("RESET SWEEP SLICE FAIL: %0d of %0d trials", failed_trials, trials);
     $finish;
