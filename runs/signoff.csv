@@ -74,6 +74,21 @@ vaa140_eco3,setup_slack_ns,0.289964
 vaa140_eco3,synth_cells,35978
 vaa140_eco3,timed_endpoints,19222
 vaa140_eco3,wire_length_um,2.65993e+06
+vaa140_eco4,bench_drained_per_half,24
+vaa140_eco4,bench_snapshot_interval_cycles,64
+vaa140_eco4,cell_area_um2,735717
+vaa140_eco4,core_area_um2,2.46766e+06
+vaa140_eco4,die_area_um2,2.49519e+06
+vaa140_eco4,excepted_endpoints,608
+vaa140_eco4,exceptions,12
+vaa140_eco4,hold_slack_ns,0.065833
+vaa140_eco4,max_delays_ns,10.71
+vaa140_eco4,period_ns,7.14
+vaa140_eco4,power_mw,20.6472
+vaa140_eco4,setup_slack_ns,0.289964
+vaa140_eco4,synth_cells,35978
+vaa140_eco4,timed_endpoints,19221
+vaa140_eco4,wire_length_um,2.65994e+06
 vaa_eco1,bench_drained_per_half,24
 vaa_eco1,bench_snapshot_interval_cycles,64
 vaa_eco1,cell_area_um2,689933
@@ -119,3 +134,18 @@ vaa_eco3,setup_slack_ns,0.993222
 vaa_eco3,synth_cells,35792
 vaa_eco3,timed_endpoints,19222
 vaa_eco3,wire_length_um,2.63035e+06
+vaa_eco4,bench_drained_per_half,24
+vaa_eco4,bench_snapshot_interval_cycles,64
+vaa_eco4,cell_area_um2,714839
+vaa_eco4,core_area_um2,2.46766e+06
+vaa_eco4,die_area_um2,2.49519e+06
+vaa_eco4,excepted_endpoints,608
+vaa_eco4,exceptions,12
+vaa_eco4,hold_slack_ns,0.117953
+vaa_eco4,max_delays_ns,12.51
+vaa_eco4,period_ns,8.51
+vaa_eco4,power_mw,17.0853
+vaa_eco4,setup_slack_ns,0.993222
+vaa_eco4,synth_cells,35792
+vaa_eco4,timed_endpoints,19221
+vaa_eco4,wire_length_um,2.63036e+06

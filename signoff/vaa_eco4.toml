@@ -157,7 +157,7 @@ fails = "equiv"
 name = "core_ready_cleared_by_core_reset"
 build = "cp build/vaa_eco3/flow/final.def build/vaa_eco4/flow/final.def"
 needs = ["build/vaa_eco3/flow/final.def"]
-fails = "crossing"
+fails = "crossings"
 
 # The synchronizer cleared by the APB reset again, in the patched RTL
 [[fault]]
