@@ -63,3 +63,5 @@ run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,area_
 028-eco4 trial checks,vaa140_eco4,uncommitted,routed (flow timing); crossings equiv rtl frozen passed,0.29,0.0,0.07,0,,1487594
 028-record-eco4,vaa_eco4,e5873c8,--record in the clean clone; 30 passed; faults failed on a misnamed check,0.993,0.0,0.118,0,0,1466716
 028-record-eco4,vaa140_eco4,e5873c8,--record in the clean clone; 30 passed; faults failed on a misnamed check,0.290,0.0,0.066,0,0,1487594
+029-release-1.6,vaa_eco4,c1a0563,release 1.6 (make signoff-vaa_eco4 signoff-vaa140_eco4 --release from a clean clone),0.993,0.0,0.118,0,0,1466716
+029-release-1.6,vaa140_eco4,c1a0563,release 1.6 (make signoff-vaa_eco4 signoff-vaa140_eco4 --release from a clean clone),0.290,0.0,0.066,0,0,1487594
