@@ -9,8 +9,9 @@ named by their ``+test=`` plusarg (``tb/vaa_tb.sv``). A second round of
 cases came from a later reading of the plan (L1 to L3). The plan of the
 140 MHz grade was read in the same way before its first layout (G1 to G3),
 the plan of ECO 1 before its first edit of a routed database (E1 to E5),
-and the plan of the spare cells of ECO 2 before their first insertion
-(S1 to S5). For ECO 2 the reading worked through the insertion into both
+the plan of the spare cells of ECO 2 before their first insertion
+(S1 to S5), and ECO 4 after its first edit and before its first sign-off
+(C1 to C3). For ECO 2 the reading worked through the insertion into both
 grades' ECO 1 databases and its sign-off, and through later metal-only
 fixes that use the spares: a register's reset value from 0 to 1, a gate on
 a south-edge output, one register bit far from the west edge, and a fix in
@@ -333,3 +334,39 @@ the APB logic.
      - minor
      - Two delay cells of the kind that hold repair uses in every cluster.
      - the spare check's counts per kind
+   * - C1
+     - ECO 4, an APB reset released 2 ns before ``pclk`` edge 1 while
+       ``rst_core_n`` fell 5 ns before edge 1, and a write at edge 3 with no
+       setup phase. The core's synchronized reset falls after edge 1, so the
+       synchronizer still shows the core ready at edge 3. The write is handed
+       to a core in reset, ends after 131 ``pclk`` edges and lands after the
+       core reset. In a zero-delay sweep of the core reset's fall, 34 of 151
+       placements at 8.51 ns did so, with leads up to 13.5 ns.
+     - serious
+     - None in the synchronizer. Any view sampled at ``pclk`` edges lags the
+       core's reset by up to two edges, and a clear by that reset brings back
+       the fault of ECO 3. The interface gives the rule (refused when the
+       core's synchronized reset asserted at the second edge before the access
+       phase), and the integration notes ask a system to leave the block alone
+       for two ``clk_core`` and two ``pclk`` cycles after asserting
+       ``rst_core_n``.
+     - reset sweep, second scenario (the APB reset's release against the
+       core reset's fall, accesses at edges 3 to 5)
+   * - C2
+     - ECO 4, a core reset alone and an access whose access phase comes at
+       one of the two ``pclk`` edges after the core's synchronized reset
+       asserts. It is handed to the core and waits for the end of the core
+       reset, although the logic behind the port is in reset.
+     - minor
+     - Accepted, as in the levels before ECO 3. Each access still ends exactly
+       once, and the interface states the window.
+     - reset sweep, first scenario (carried out exactly once for E - ``t``
+       below 40 ns)
+   * - C3
+     - ECO 4, both resets pulsed in test mode with the clocks stopped, then a
+       read at the first ``pclk`` edge. The core-ready synchronizer has no
+       reset, so ``pready`` and ``pslverr`` are unknown.
+     - minor
+     - The interface asks for two ``pclk`` edges after a reset in test mode
+       before an APB access.
+     - not tested; stated in the interface, Scan

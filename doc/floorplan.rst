@@ -779,4 +779,5 @@ A fix changes only metal and vias, so each spare is used where it stands:
 
 ECO 3 is such a fix. It takes an inverter of cluster ``c10`` and ties a flop's data to
 that cluster's tie-high cell, which keeps tying the cluster's reset pins
-(:doc:`integration`, ECO 3).
+(:doc:`integration`, ECO 3). ECO 4 moves that tie from the flop's data to the reset pins
+of both flops of the same synchronizer and uses no further spare cell.

@@ -802,10 +802,10 @@ views again, for both levels:
      - identical to ``vaa_eco2``'s
      - identical to ``vaa140_eco2``'s
 
-The core's synchronized reset now clears two ``pclk`` flops directly. That path from
-``clk_core`` into ``pclk`` is held by the same one-period maximum delay as the other
-crossings between the clocks, and its release reaches the APB slave through the
-synchronizer's two flops.
+In the ECO 3 levels the core's synchronized reset clears two ``pclk`` flops directly, so
+``core_ready`` falls between ``pclk`` edges, and the APB slave's endpoints can sample the
+fall apart. An access that starts in that window can be refused and still carried out.
+ECO 4 mends this, and an ECO 3 level should be replaced by its ECO 4 level.
 
 From the sign-off of each ECO 2 level (run ``023``) to that of its ECO 3 level (run
 ``026``), setup and hold slack, the clock insertion and skew, the power on the workload
@@ -813,6 +813,67 @@ and the static IR drop stayed as the table of ECO 2 gives them. The mean ``pclk`
 at the port registers moved by 1 ps on ``vaa_eco3`` (Views of the ECO levels below). The
 new reset path into the synchronizer has over 5.8 ns of recovery slack under that
 maximum delay at the slow corner.
+
+ECO 4: core-ready synchronizer
+------------------------------
+
+ECO 4 makes the core-ready synchronizer a plain two-flop synchronizer of the core's
+synchronized reset, with no reset of its own. ``core_ready`` then changes only just after
+a ``pclk`` edge, and every access that starts as the core reset takes hold ends exactly
+once: refused with PSLVERR and nothing changed, or carried out and answered after the
+core reset. The synchronizer shows the core's reset two ``pclk`` edges late, so an access
+in those two edges is handed to the core and waits for the end of the core reset, as in
+the levels before ECO 3. The behaviour that ECO 3 brought stays for a core reset that
+asserted in time. An access at edge 3 after an APB reset released inside a core reset
+ends with PSLVERR at once when ``rst_core_n`` fell at least two ``clk_core`` cycles before
+edge 1, and one at edge 4 or 5 when the core's synchronized reset asserted before edge 2
+or 3. An access after an APB reset alone is carried out (:doc:`interface`, Resets). A
+system that drives ``rst_core_n`` from an APB register should leave the block alone for
+two ``clk_core`` cycles and then two ``pclk`` cycles after asserting it, because an access
+in that time waits for the end of the core reset. After a reset in test mode, ``pclk``
+must give two edges before an APB access. Everything else behaves as in ECO 3.
+
+The change is made in the metal layers alone, on the routed database of each ECO 3
+level, as the levels ``vaa_eco4`` and ``vaa140_eco4``. The core's reset net and the
+tie-high net of ECO 3 trade places: the first flop's data pin takes the core's reset, and
+both reset pins take the tie-high cell ``spare_c10_tiehi_1``, which now ties the
+cluster's own reset pins and these two. Three pins move and two nets carry new wiring. No
+cell is added, moved, removed or resized, and no further spare cell is used. The RTL
+change is a patch in ``eco/eco4_core_ready_sync/``, applied after those of ECO 1 and 3.
+
+The chip takes these views again, for both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``vaa_eco4`` (117.5 MHz)
+     - ``vaa140_eco4`` (140 MHz)
+   * - GDS, netlist, SPEF
+     - ``make LEVEL=vaa_eco4 views``
+     - ``make LEVEL=vaa140_eco4 views``
+   * - Liberty, slow and fast; hand-off SDC, four; spare list
+     - ``views/vaa_eco4/``
+     - ``views/vaa140_eco4/``
+   * - abstract and pin file
+     - identical to ``vaa_eco3``'s
+     - identical to ``vaa140_eco3``'s
+
+The core's synchronized reset reaches the first flop's data pin as a crossing from
+``clk_core`` into ``pclk``, held by the same one-period maximum delay as the other
+crossings. No reset crosses between the domains any more (``make check-reset-domain``).
+The reset sweep (``make check-reset-sweep``, ``tests/reset_sweep/README.rst``) runs on
+the APB side's netlist with slow-corner cell delays. It places the fall of the core's
+reset against the first edge of an access in 6,401 steps of 10 ps over 64 ns, and against
+the end of an APB reset, with an access at edge 3, 4 or 5, in 25,203 more. ECO 3's RTL
+fails 19 trials of each, and ECO 4's passes all 31,604. On ECO 4 an access at edge 3 is
+refused exactly when the core's synchronized reset fell at or before edge 1.
+
+From the sign-off of each ECO 3 level (run ``026``) to that of its ECO 4 level (run
+``028``), setup and hold slack, the clock insertion and skew, the power on the workload
+and the static IR drop stayed as the table of ECO 2 gives them. The two reset pins that
+ECO 3 timed for recovery are now tied, and the first flop's data pin is timed in their
+place under the crossings' maximum delay.
 
 Views of the ECO levels
 -----------------------
@@ -840,6 +901,9 @@ its reference register and the mean in its comments.
    * - ``vaa_eco3``
      - 1.646 / 0.718
      - 0.849 / 0.347
+   * - ``vaa_eco4``
+     - 1.646 / 0.718
+     - 0.849 / 0.347
    * - ``vaa140``
      - 1.647 / 0.710
      - 0.810 / 0.338
@@ -850,6 +914,9 @@ its reference register and the mean in its comments.
      - 1.658 / 0.713
      - 0.823 / 0.343
    * - ``vaa140_eco3``
+     - 1.658 / 0.713
+     - 0.823 / 0.343
+   * - ``vaa140_eco4``
      - 1.658 / 0.713
      - 0.823 / 0.343
 
@@ -864,7 +931,11 @@ move is 2 ps. In ``vaa140_eco1`` neither mean moved by more than 1 ps. In the EC
 levels every tree net keeps its wiring, and the branches to the spare clock buffers and
 the new wires beside the trees move the means by 8 to 14 ps at the slow corner and 3 to
 6 ps at the fast one, against the ECO 1 levels. ECO 3 routes no clock net, and the new
-reset wires beside the ``pclk`` tree move its mean on ``vaa_eco3`` by 1 ps.
+reset wires beside the ``pclk`` tree move its mean on ``vaa_eco3`` by 1 ps. ECO 4 leaves
+both means as they were, and on ``vaa_eco4`` the reference register of the APB budgets
+changes from ``u_apb.prdata[10]`` to ``u_apb.pslverr`` at the slow corner (and from
+``prdata[13]`` to ``prdata[12]`` at the fast one), whose arrival is 1 ps later, so the APB
+and ``scan_in[0]``/``scan_out[0]`` delays of the slow SDC move by 1 ps.
 
 The abstracts of the ECO levels list the supply pins ``VDD`` and ``VSS`` first, and
 ``vaa``'s and ``vaa140``'s last, because the layout tool writes the pins in the order of
@@ -872,7 +943,7 @@ the database, and an ECO level's database is read back from its DEF. A text comp
 chip then shows the supply pins' 338 lines moved between two abstracts that ``make
 check-drop-in`` finds equal. The released views stay as they are, and ``vaa_eco2``'s and
 ``vaa140_eco2``'s abstracts are those of their ECO 1 levels byte for byte, and the ECO 3
-levels' those of their ECO 2 levels. Compare
+levels' and ECO 4 levels' those of their ECO 2 levels. Compare
 abstracts with the drop-in check, or pin by pin.
 
 Known gaps

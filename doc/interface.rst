@@ -415,13 +415,27 @@ Core reset alone (``rst_core_n`` low while ``presetn`` stays high):
   edge 3 at the earliest.
 * An APB access that starts while the core is in reset, as seen through
   the synchronizer in the ``pclk`` domain, ends with PSLVERR, at every edge
-  after an APB reset too. An access that was already handed to the core
-  finishes once the core leaves reset or, if the core had answered it, at
-  once. A write then lands exactly as written and a read returns a value
-  that the register held during the access. In the levels before ECO 3 an
-  access whose access phase falls on edge 3 or 4 after an APB reset, with
-  the core still in reset, is handed to the core and ends only after the
-  core reset.
+  after an APB reset too. The synchronizer shows the core's synchronized
+  reset (asserted at the second ``clk_core`` edge after ``rst_core_n``
+  falls) two ``pclk`` edges late: an access is refused when that reset was
+  already asserted at the second ``pclk`` edge before its access phase. An
+  access that was already handed to the core, including one whose access
+  phase comes at one of those two edges, finishes once the core leaves
+  reset or, if the core had answered it, at once. A write then lands
+  exactly as written and a read returns a value that the register held
+  during the access. Either way each access ends exactly once with its own
+  answer. For example, after an APB reset released inside a core reset an
+  access at edge 3 is refused when the core's synchronized reset asserted
+  before edge 1, that is when ``rst_core_n`` fell at least two ``clk_core``
+  cycles before edge 1, and one at edge 4 or 5 when it asserted before
+  edge 2 or 3. In the levels before ECO 3 an access whose access phase
+  falls on edge 3 or 4 after an APB reset, with the core still in reset,
+  is handed to the core and ends only after the core reset. In the ECO 3
+  levels the synchronizer shows the core's reset at once, and an access
+  whose access phase is sampled in a window of about 0.2 ns shortly after
+  the core's synchronized reset falls can end with PSLVERR and still be
+  carried out, or make the core repeat the access before it, whose reply
+  then ends the next access. ECO 4 removes this.
 
 APB reset alone (``presetn`` low while ``rst_core_n`` stays high):
 
@@ -459,7 +473,10 @@ Both are 0 in functional use. Chain 0 holds the ``pclk`` domain and chains 1
 to 7 hold ``clk_core``. With ``test_mode`` high the reset ports reach the
 flops directly, so a reset acts at once and leaves the same state as an
 ordinary reset, and the SRAMs neither write nor read: stream words are
-still counted but not stored, and a coefficient write is lost.
+still counted but not stored, and a coefficient write is lost. From ECO 4
+on, the core-ready synchronizer has no reset and takes the core's reset
+state only at ``pclk`` edges, so after a reset in test mode ``pclk`` must
+give two edges before an APB access.
 
 Where requests meet
 -------------------

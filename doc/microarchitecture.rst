@@ -214,10 +214,9 @@ is 1, and phase 3 waits for its ``coef_ack``. The held fields stay stable
 from ``coef_req`` to ``coef_ack``. Read data is forced to 0 for writes and
 errors in the core, so the APB side copies it unchanged.
 
-The crossing paths are the two levels, which pass ``vaa_sync``, the core's
-synchronized reset, which clears the core-ready synchronizer in ``pclk`` (see
-Resets), and the held fields in both directions, which are read only while
-their level is up.
+The crossing paths are the two levels and the core's synchronized reset,
+which each pass ``vaa_sync``, and the held fields in both directions, which
+are read only while their level is up.
 The held fields change at least two cycles of the reading clock before
 they are used, which is what the one-period ``set_max_delay`` on the
 crossings relies on.
@@ -245,7 +244,7 @@ whose fan-out reaches an SRAM pin changes only on a clock edge.
    * - ``request``, the ``acknowledge`` synchronizer
      - synchronized APB reset
    * - the core-ready synchronizer in ``pclk``
-     - synchronized core reset, at once
+     - none
    * - ``acknowledge``, the ``request`` synchronizer, control of the core
        side
      - synchronized core reset
@@ -264,14 +263,27 @@ still be in the middle of a coefficient access whose request has gone. It
 finishes that access without raising the acknowledge, so that a request
 raised after the reset is never answered with the old read data.
 
-The core-ready synchronizer shows the core's reset state in ``pclk``. It has
-the form of a reset synchronizer: the core's synchronized reset clears both
-flops at once, the first flop's data is tied high, and ``core_ready`` rises
-two ``pclk`` edges after the core leaves reset. An APB reset does not touch
-it, so an access at any edge after an APB reset sees the core as it is, and
-one that starts while the core is in reset ends with PSLVERR at once. With
-``test_mode`` high the flops follow ``rst_core_n`` directly, like the core's
-own flops.
+The core-ready synchronizer shows the core's reset state in ``pclk``. It is
+a plain two-flop synchronizer of the core's synchronized reset with no reset
+of its own, so ``core_ready`` changes only just after a ``pclk`` edge, and
+the APB slave's response flops, its ``request`` flop and the clock gate of
+the held fields all see the same value at each edge. At an edge it shows
+the core's reset as sampled two edges before. An APB reset does not touch
+it, so an access at any edge after an APB reset sees the core as it was
+then, and one that starts while the core is seen in reset ends with PSLVERR
+at once. An access in the two edges after the core's reset asserts is
+handed to the core and ends after that reset, which the interface allows.
+The flops hold the right value by the end of any APB reset, because
+``pclk`` runs for at least three edges in it. With ``test_mode`` high they
+sample ``rst_core_n`` directly, so after a reset in test mode they need two
+``pclk`` edges.
+
+Neither reset may clear this synchronizer. Cleared by the APB reset, it
+would show a core in reset as ready after an APB reset. Cleared by the
+core's reset, it would fall between ``pclk`` edges, and the slave's
+endpoints could sample the fall apart, so that an access is refused and
+still handed to the core. No other flop is cleared by the other domain's
+reset (``make check-reset-domain``).
 
 The ``acknowledge`` synchronizer does start from the APB reset's value, but
 that value is the core's too by the time the APB side leaves reset. The

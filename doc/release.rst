@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds ECO 4 to both ECO 3 levels. In ECO 3 the core's synchronized reset
+clears the core-ready synchronizer between ``pclk`` edges, and the APB slave's endpoints
+can sample that fall apart, so an access that starts in a window of about 0.2 ns can be
+refused with PSLVERR and still be carried out, or make the core repeat the access before
+it. ECO 4 makes the synchronizer a plain two-flop synchronizer of the core's synchronized
+reset with no reset of its own, so every access ends exactly once with its own answer.
+The synchronizer shows the core's reset two ``pclk`` edges late, and an access in those
+edges is handed to the core and ends after the core reset (:doc:`interface`, Resets). The
+change is made in the metal layers alone, as the levels ``vaa_eco4`` and ``vaa140_eco4``,
+and uses no further spare cell. The ports, pins, outline, abstract, supply pins and base
+layers stay as they were. The chip takes a new GDS, netlist, SPEF, Liberty, hand-off SDCs
+and spare list (:doc:`integration`, section ECO 4). The eight levels of releases 1.4 and
+1.5 are unchanged, and the ECO 3 levels should be replaced by their ECO 4 levels.
+
+Release 1.6 is commit ``c1a0563``. ``make -k -j2 signoff-vaa_eco4 signoff-vaa140_eco4
+SIGNOFF_ARGS=--release`` from a clean clone of it rebuilt every level on the way and
+signed off both ECO 4 levels, each with SIGNOFF PASS at the release bars, every figure
+within the record and every fault caught, followed by every one of their own checks (run
+``029``, ``runs/029-release-1.6.rst``). The ECO 3 DEFs rebuilt byte for byte, and the
+eight levels of releases 1.4 and 1.5 keep the sign-off of runs ``025`` and ``027``. The
+record of the ECO 4 levels is run ``028`` (``--record`` from a clean clone of commit
+``e5873c8``, ``runs/028-eco4.rst``). ``vaa_eco4`` meets 8.51 ns with +0.993 ns of setup
+and +0.118 ns of hold slack, ``vaa140_eco4`` meets 7.14 ns with +0.290 ns and +0.066 ns,
+and the power on the workload is that of ECO 3 (17.09 and 20.65 mW).
+
+* The RTL change is a patch in ``eco/eco4_core_ready_sync/``, applied after those of ECO 1
+  and 3. The bench is that of ECO 3, and ``apb_reset_in_core_reset`` still fails on the RTL
+  without the patches of ECO 3 and 4.
+* The reset sweep (``tests/reset_sweep/``) simulates the APB side with the slow corner's
+  cell delays. It places the fall of the core's reset against the first edge of an access
+  and against the end of an APB reset in 31,604 trials 10 ps apart, and checks that each
+  access ends exactly once with its own answer and is refused whenever the core's reset
+  was seen in time. ECO 3's RTL fails it, and ECO 4's passes.
+* ``make check-reset-domain`` traces every flop's asynchronous reset and set to its own
+  clock domain. It fails on the ECO 3 netlists and passes on every other level.
+* One script, ``eco/eco4_core_ready_sync/edit.tcl``, edits both ECO 3 databases. The core's
+  reset net moves from the synchronizer's reset pins to the first flop's data pin, and the
+  tie-high net of ECO 3 the other way. Three pins move and two nets are routed again with
+  every other net held.
+* Each ECO 4 level has a sign-off configuration with its grade's limits, the crossing of
+  the core's reset listed as a synchroniser again, a ``[frozen]`` table that keeps every
+  part of ECO 3's layout except the two flops whose pins moved, targets of no cell changed
+  and at most three nets rerouted, and four faults of its own, one of which puts the ECO 3
+  layout in place and must fail the crossings.
+* CI runs the ECO 4 bench with its self-test, the reset sweep with its self-test, the early
+  sign-off of both ECO 4 levels and the reset-domain check of their netlists.
+
 Release 1.5
 -----------
 

@@ -299,4 +299,7 @@ sign-off's timing of the routed layout is already flat and there is no
 hierarchy to time across. The project's own checks cover what the sign-off
 command does not: the floorplan and scan targets, the reset fan-in of
 every SRAM pin, a scan shift through every chain, a four-state reset
-simulation, clock-tree insertion and skew, and grid current density.
+simulation, clock-tree insertion and skew, and grid current density. From
+ECO 4 on they also trace every flop's reset to its own clock domain, and
+sweep the core reset against APB accesses in a timing simulation of the
+APB side.
