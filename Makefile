@@ -155,6 +155,37 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 endif
 
+# The bench at LANES = 2
+# The block is built with four calibration lanes, and the sign-off bench can't set a
+# parameter, so the code that only two lanes build (the half select of the coefficient
+# store and the one-beat packing of the output stage) runs here: the release RTL and the
+# same bench runs, with the bench's vaa_top instance given LANES = 2 in a copy made in the
+# build folder. What the cases expect at the ports doesn't depend on the lane count; only
+# the printed figures do (128 cycles a snapshot). The selftest runs it on RTL with a fault
+# in the half select and expects the coef run to fail.
+LANES2_DIR := build/lanes2
+LANES2_INSTANCE := vaa_top \#(.LANES(2)) dut (
+LANES2_FAULT := tests/faults/lanes2_read_half_when_idle.patch
+
+.PHONY: check-lanes2 selftest-lanes2
+$(LANES2_DIR)/vaa_tb.sv: tb/vaa_tb.sv force
+	@mkdir -p $(@D)
+	sed 's/^  vaa_top dut ($$/  $(LANES2_INSTANCE)/' $< > $@.new
+	@count=$$(grep -c -F '  $(LANES2_INSTANCE)' $@.new); if [ "$$count" != 1 ]; then \
+	  echo "LANES2 FAIL the bench copy has $$count instances with LANES = 2, not one"; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+check-lanes2: $(LANES2_DIR)/vaa_tb.sv
+	$(MAKE) tb-run SIM_BUILD=$(LANES2_DIR) RTL_FILES="$(sort $(wildcard rtl/*.sv))" TB_FILES=$<
+
+selftest-lanes2: $(LANES2_DIR)/vaa_tb.sv
+	rm -rf $(SELFTEST_DIR)/lanes2 && mkdir -p $(SELFTEST_DIR)/lanes2
+	cp -r rtl $(SELFTEST_DIR)/lanes2/
+	patch -d $(SELFTEST_DIR)/lanes2 -p1 --no-backup-if-mismatch < $(LANES2_FAULT)
+	$(call expect_failure,lanes2,$(MAKE) tb-run SIM_BUILD=$(SELFTEST_DIR)/lanes2/tb \
+	    RTL_FILES="$(sort $(patsubst rtl/%,$(SELFTEST_DIR)/lanes2/rtl/%,$(wildcard rtl/*.sv)))" \
+	    TB_FILES=$< BENCH_RUNS=coef:1,coef seed 1 *plain *FAIL)
+
 # ECO levels
 # The patches go into a copy of the RTL, model, testbench and cases, and the cases are made
 # again from the patched model. The edit starts from the grade's routed database, which is

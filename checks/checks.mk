@@ -152,7 +152,7 @@ endef
 
 check-selftest: selftest-floorplan selftest-reset-fanin selftest-ready-fanout selftest-grid-current \
                 selftest-clock-tree selftest-supply selftest-drop-in \
-                selftest-scan selftest-xprop
+                selftest-scan selftest-xprop selftest-lanes2
 	@echo "selftest: every check failed on its bad input"
 
 selftest-floorplan:

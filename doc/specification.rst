@@ -294,6 +294,11 @@ left before the writer's first word back in that half (at least 24). Two small M
 and the bank arbitration, and the output stage cycle by cycle
 (:doc:`protocol_models`).
 
+The block is built with ``LANES`` = 4, and the sign-off's bench runs that build
+alone, since it sets no parameter. The same bench and cases also run on the RTL with
+``LANES`` = 2 (``make check-lanes2``), so that the code that only two lanes build is
+simulated too. What the cases expect at the ports doesn't depend on the lane count.
+
 The block is one flat level with no hardened partition inside it, so the
 sign-off's timing of the routed layout is already flat and there is no
 hierarchy to time across. The project's own checks cover what the sign-off

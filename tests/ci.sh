@@ -23,6 +23,7 @@ step() {
 
 step model python3 -m model.test_vaa_model
 step function signoff run signoff/vaa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step lanes2-bench make check-lanes2 selftest-lanes2
 step placement make place
 step equivalence make equivalence
 step early signoff run signoff/vaa.toml --early build/flow/placed.def --out build/signoff/ci-early
